@@ -1,0 +1,316 @@
+=================================================================
+MSM grid convolution engine: design plan
+=================================================================
+
+The engine computes the long-range grid potential of one
+multilevel-summation level at a time, on periodic grids of up to 24
+points a side, in ASAP7 at 1.5 GHz. A level's kernel is a sum of T
+separable Gaussian terms (T from 1 to 4). Each term is an x pass, a
+y pass, a corner turn and a z pass, and every pass is an 11-tap
+symmetric FIR with periodic wrap. What is seen at the ports is fixed
+in the interface specification. This document fixes how the engine is
+built: its units, the slice interface, clocking, floorplan and power.
+
+1 Structure
+===========
+
+The design has two levels. ``msm_slice`` is a hardened partition,
+placed eight times. ``msm_engine`` is the top. It holds the eight
+slices, the corner-turn crossbar, the sequencer, the coefficient
+store, the stream distribution and the AXI4-Lite registers. The
+planned sizes are given below. Cell counts are the requirements'
+estimates and are replaced by the figures of the first synthesis in
+the run records.
+
+=========================  ==========  =======  =========
+Item                       Per slice   Top      Engine
+=========================  ==========  =======  =========
+standard cells (estimate)  40,000      24,000   344,000
+fakeram_256x64 SRAMs       12          0        96
+FIR lanes (LANES)          2           0        16
+=========================  ==========  =======  =========
+
+2 Data organization
+===================
+
+2.1 Ownership
+-------------
+
+Slice s (0 to 7) owns the z-planes z = s + 8j (j = 0, 1, 2) that lie
+below nz. Charge and the x-pass and y-pass results are kept in plane
+layout. After the corner turn, slice t owns the columns x = t + 8c
+(c = 0, 1, 2) that lie below nx, for every y and z, in column layout.
+Each slice has a 3-bit input ``slice_id``, tied off in the top, from
+which it derives its planes, its columns and the rotation of its
+crossbar lanes.
+
+2.2 Banks
+---------
+
+A bank is three 256 x 64 SRAMs side by side, 256 words of 192 bits. A
+word holds eight values, value k in bits 24k+23 to 24k. The SRAM has
+no write mask, so every write is a whole word. Addresses use a fixed
+stride, whatever the grid size. The four banks are listed below.
+
+=====  ===========================  =============  ================================
+Bank   Content                      Layout         Address of a word
+=====  ===========================  =============  ================================
+CHG    charge                       plane          72 j + 3 y + w    (x = 8w..8w+7)
+WK1    x-pass result, then turn     plane, column  72 j + 3 y + w, then 72 c + 3 y + wz
+WK2    y-pass result                plane          72 j + 3 y + w
+POT    potential accumulator        column         72 c + 3 y + wz   (z = 8wz..8wz+7)
+=====  ===========================  =============  ================================
+
+At size 24 a bank uses 216 of its 256 words. Positions of a word at or
+above the axis size are written as zero and never read into a result.
+
+2.3 Arithmetic
+--------------
+
+The pass, weight and accumulation are those of the interface
+specification, section 2. A lane forms five pre-additions
+v[i-k] + v[i+k] (25 bits), six products by 12-bit coefficients, an
+adder tree, the rounding constant, the shift and the saturation.
+
+3 Operation
+===========
+
+3.1 Sequence of a term
+----------------------
+
+The sequencer in the top runs each term as follows:
+
+1. It waits until every slice is idle.
+2. It loads the term's three coefficient sets and its weight into
+   every slice, one set a cycle.
+3. It starts the x and y passes in every slice. Each slice runs them
+   on its own planes and reports ``seq_xy_done``.
+4. Once all eight slices have reported, it starts the corner turn in
+   every slice in the same cycle. The slices run the turn in lock
+   step and then each runs its z pass, weighting the results and
+   writing (first term) or adding them into POT, and reports
+   ``seq_z_done``.
+
+After the last term the stream-out unit reads POT from the slices and
+sends the potential on m_axis.
+
+3.2 Passes in a slice
+---------------------
+
+A lane produces one output a cycle. The x pass reads a row of three
+CHG words into a ring register, so that taps are fixed positions and
+wrap is a multiplexer, and writes WK1. A second three-word register is
+loaded with the next row while the current one is used, since the
+row's first and last words stay live to its last cycle. The y pass
+slides an 11-word window down a strip of one x-word of WK1 and writes
+WK2. It fills the window with ten words at the start of each strip.
+The z pass stages a column of up to three WK1 words as the x pass
+does, multiplies each result by the weight and reads, adds and writes
+POT.
+
+3.3 Corner turn
+---------------
+
+The turn is an 8 x 8 transpose of 24-bit values every two cycles. In
+step (j, y, m) every source slice s reads its WK2 word at plane j, row
+y and x-word m, and sends value x = 8m + t to destination t. Link lane
+i (0 to 3, 24 bits each) of source s carries the value for destination
+(s + i + 4p) mod 8 in phase p. Destination t therefore takes lane i
+from source (t - i - 4p) mod 8, which is a 2:1 multiplexer on each bit
+in the top. It receives one value from each source, which is z =
+8j + s of column (x = 8m + t, y), and writes them as WK1 word
+72 m + 3 y + j. A source sends zero for a plane j with s + 8j >= nz.
+The steps run over j < ceil(nz/8), y < ny and m < ceil(nx/8), j
+slowest and m fastest. At size 24 there are 216 steps, 432 cycles.
+
+3.4 Cycle budget
+----------------
+
+The budget of one term at size 24 and two lanes is given below. Fixed
+overhead must stay under 176 cycles.
+
+====================================================  ==========
+Step                                                  Cycles
+====================================================  ==========
+x pass (3 planes x 24 rows x 24 points / 2 lanes)     864
+y pass                                                864
+corner turn                                           432
+z pass                                                864
+y-strip fills, pass fills, turn latency, barriers     at most 176
+term                                                  at most 3,200
+====================================================  ==========
+
+4 Units
+=======
+
+Every unit is built at full size. SRAMs and clock gates sit behind the
+wrappers ``msm_sram_256x64`` and ``msm_clock_gate``. Every slice port
+except the crossbar's is registered on both sides of the boundary. The
+units are listed below.
+
+=====  =====================  =========================================================
+Level  Unit                   Function
+=====  =====================  =========================================================
+slice  pass controller        address generation and sequencing of x, y, turn and z
+slice  banks                  CHG, WK1, WK2 and POT, three SRAMs each
+slice  staging                ring registers with a three-word shadow, 11-word y window
+slice  FIR lanes (LANES)      pre-adders, six 25 x 12 multipliers, adder tree, rounding
+slice  weight and accumulate  weight multiply, POT read-modify-write
+slice  turn port              word split into two 96-bit phases, word assembly
+top    register file          AXI4-Lite registers and irq on axil_clk
+top    coefficient store      level configuration, latched into the clk domain at START
+top    sequencer              term and pass order, barriers, DONE
+top    stream in              s_axis to the owning slice, pipelined along the spine
+top    stream out             pipelined gather from the slices, credit FIFO, m_axis
+top    crossbar               8 x 96 bits each way, 2:1 multiplexers, one spine register
+top    reset pipeline         rst_n registered and distributed to the slices
+=====  =====================  =========================================================
+
+5 Slice interface
+=================
+
+5.1 Ports
+---------
+
+The slice's ports are listed below. All are on the spine edge except
+the scan ports. Inputs are registered once inside the slice and outputs
+leave from registers, except xbar_in, which goes straight to the
+destination port register, and xbar_out, which is that port register.
+
+================  =====  =====  ===========================================================
+Port              Dir    Width  Function
+================  =====  =====  ===========================================================
+clk               in     1      clock tap
+rst_n             in     1      from the top's reset pipeline, synchronous, active low
+slice_id          in     3      slice index, tied off in the top
+seq_nx            in     5      grid size in x, stable during a level
+seq_ny            in     5      grid size in y, stable during a level
+seq_nz            in     5      grid size in z, stable during a level
+seq_coef_load     in     3      one-hot: latch seq_coef as the x (0), y (1) or z (2) set
+seq_coef          in     72     c0 in [11:0] up to c5 in [71:60]
+seq_weight        in     16     term weight, latched with the z set
+seq_first         in     1      with seq_turn_start: the term writes POT instead of adding
+seq_xy_start      in     1      pulse: run the x pass and then the y pass
+seq_turn_start    in     1      pulse: run the turn and then the z pass
+seq_ready         out    1      the slice is out of reset
+seq_xy_done       out    1      pulse: the y pass has written its last word
+seq_z_done        out    1      pulse: the z pass has written its last word
+chg_valid         in     1      write chg_data to CHG at chg_addr
+chg_addr          in     8      CHG word address
+chg_data          in     192    charge word, values with x >= nx already zero
+pot_req           in     1      read POT at pot_addr
+pot_addr          in     8      POT word address
+pot_valid         out    1      pot_data holds a word read by pot_req
+pot_data          out    192    potential word
+xbar_out          out    96     turn source, lanes 0 to 3
+xbar_in           in     96     turn destination, lanes 0 to 3
+scan_en           in     1      scan shift enable
+scan_in           in     4      chain inputs
+scan_out          out    4      chain outputs (0 in RTL)
+================  =====  =====  ===========================================================
+
+5.2 Commands
+------------
+
+The top issues seq_coef_load and seq_xy_start only while the slice is
+idle: after seq_ready rises and before any command, or after seq_z_done
+of the previous term. It issues seq_turn_start only after every slice
+has reported seq_xy_done for the term, to all slices in the same cycle.
+chg_valid is only asserted while no term runs, and pot_req only after
+the last term's seq_z_done. The slice needs no back-pressure on any of
+them.
+
+5.3 Cycle timing
+----------------
+
+Edges are counted from edge E, at which the slice's input register
+captures the request, so the top's output register launched it at edge
+E-1.
+
+===========================  ==================================================================
+Request                      Response
+===========================  ==================================================================
+chg_valid                    CHG written at edge E+1
+pot_req                      SRAM read at edge E+1, pot_valid and pot_data from edge E+2
+seq_turn_start               step k: WK2 read at E+1+2k, xbar_out phase 0 from E+2+2k and
+                             phase 1 from E+3+2k, xbar_in phase 0 captured at E+4+2k and
+                             phase 1 at E+5+2k, WK1 written at E+6+2k
+===========================  ==================================================================
+
+The top's spine register captures phase 0 of step k at edge E+3+2k and
+phase 1 at edge E+4+2k. Its multiplexer select is therefore a function
+of the edges elapsed since the top launched seq_turn_start. A value
+takes five cycles from its WK2 read to its WK1 write, within the
+seven-cycle limit of the requirements.
+
+6 Clocks, resets and modes
+==========================
+
+Both clocks come from one source outside the engine and are timed
+together. Their SDC periods are listed below.
+
+=========  ===================  ====================================
+Clock      Period (func)        Period (shift)
+=========  ===================  ====================================
+clk        666.7 ps             5,000 ps
+axil_clk   1,333.4 ps           5,000 ps
+=========  ===================  ====================================
+
+The modes are ``func`` and ``shift``. In sign-off, scan_en is 0 by case
+analysis in func and 1 in shift. The flow's own constraints leave
+scan_en free, so that shift paths are timed and hold-repaired in the
+flow. Each slice has four chains. The top has three clk chains and one
+axil_clk chain of its own, so the engine has 36 chains. Clock gates are
+ICG cells with their test enable on scan_en.
+
+A pulse from the clk domain to the axil_clk domain is held for two clk
+cycles, so it is seen by exactly one axil_clk edge. A pulse from the
+axil_clk domain lasts one axil_clk cycle and is taken once by an edge
+detector in the clk domain, whose history register resets to 1. No
+other state spans the two domains, because a reset of one domain alone
+would then raise a false event.
+
+Clock insertion at the slow corner is budgeted below. The figures are
+propagated latencies without derates on the flat extracted design.
+
+==============================  ===========================================
+Segment                         Budget
+==============================  ===========================================
+clk pin to slice tap (H-tree)   250 ps, spread across the eight taps 15 ps
+slice tap to flop or SRAM       360 ps, skew within a slice 60 ps
+clk pin to any sink             640 ps, skew across the engine 120 ps
+top registers                   within 30 ps of the slices' mean arrival
+==============================  ===========================================
+
+7 Floorplan
+===========
+
+The engine is a rectangle of about 1.8:1. Slices 0 to 3 form the
+bottom row and slices 4 to 7 the top row, west to east, facing a
+horizontal spine. The top row is mirrored about x, so that every
+slice's port edge faces the spine. The first sizes are given below.
+
+==========================  ============================================
+Item                        First value
+==========================  ============================================
+slice                       about 157 x 157 um
+channel between slices      10 um (at most 12 um)
+spine                       full width, about 50 um high
+engine                      about 658 x 364 um
+==========================  ============================================
+
+In a slice the twelve SRAMs stand in four columns of three, one bank a
+column, perpendicular to the port edge, with WK1 and WK2 in the inner
+columns. A band of about 24 um along the port edge holds the port
+registers. Both streams have their pins on the west edge of the
+engine, the AXI4-Lite ports and irq on the north edge above the middle
+channel of the top row, clk at the centre of the south edge with
+axil_clk beside it, and scan on the east edge.
+
+8 Power
+=======
+
+Slices carry M1 and M2 rails, M5 and M6 straps and power pins on M7.
+The top adds M7 straps to reach the slices and M8 and M9 straps over
+the whole engine. The drop limit of 2% a rail is shared as 0.5% in the
+slice and 1.5% in the top, with 2.5 mW for each SRAM.

@@ -1,0 +1,20 @@
+// ---------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.v: simulation model of the clock gate cell
+// ---------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -1,0 +1,191 @@
+=================================================================
+MSM grid convolution engine: design review
+=================================================================
+
+The plan was reviewed against the requirements before design work
+began, by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. A second
+reading of the plan and the requirements added cases 20 and 21. Each
+row below gives the failing case, its severity, the fix now in the
+plan or the specification, and the test or run that covers it. The
+last column gives the result of that test or run, or says that it has
+not run yet.
+
+1 Findings
+==========
+
+The findings and their fixes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 17 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 1
+     - START to DONE over T counted the 1,728-beat unload, so a design
+       meeting the requirement read 3,456 cycles a term.
+     - high
+     - term_cycles runs from the START write's handshake to the first
+       potential beat, over T; the unload is reported apart.
+     - bench run ``test=workload`` (FIGURE term_cycles, unload_cycles);
+       sign-off goal bench_term_cycles
+     - not run yet
+   * - 2
+     - One ring register stalled the x and z passes 2 to 4 cycles a row,
+       because a row's first and last words stay live to its last cycle.
+     - high
+     - A three-word shadow register is loaded with the next row while the
+       current one is used.
+     - bench run ``test=workload``; slice unit test at 24 x 24 x 24
+     - not run yet
+   * - 3
+     - With scan_en held at 1 in shift, OpenSTA passes no edge through the
+       ICGs, so the flow never repaired chain hold.
+     - high
+     - The flow's constraints leave scan_en free; only sign-off's modes
+       set it.
+     - sign-off shift-mode hold at SS and FF, both levels; scan shift
+       simulation of every chain
+     - not run yet
+   * - 4
+     - A slice sized from synthesized area came out at 65 to 70% routed
+       utilization, and the SRAM column plus port band filled its height.
+     - high
+     - The slice is sized from the expected routed area, about
+       157 x 157 um.
+     - floorplan check on the placed and routed slice
+     - not run yet
+   * - 5
+     - Registering the crossbar ports in the slice and the top made the
+       turn 8 or 9 stages, over the 7-cycle limit.
+     - medium
+     - The spine register is the top's only stage; the WK1 write comes at
+       edge 5 after the WK2 read.
+     - turn latency assertion in the slice; flat timing of the
+       port-to-spine routes
+     - not run yet
+   * - 6
+     - Eight identical slices on one broadcast command could not rotate
+       their turn lanes or know their planes (nz = 13).
+     - medium
+     - Each slice has a 3-bit slice_id, tied off in the top.
+     - bench run ``test=sizes`` (13, 23 and non-cubic sizes)
+     - not run yet
+   * - 7
+     - A toggle crossing cleared by rst_n alone raised a false DONE in the
+       axil_clk domain.
+     - medium
+     - Only held pulses cross, and no state spans the two domains.
+     - bench run ``test=resets`` (each reset alone after a completed
+       level, irq and STATUS checked)
+     - not run yet
+   * - 8
+     - A 1.0% drop share for the top could not be met at about 1.6 W/mm2.
+     - medium
+     - The shares are 0.5% in the slice and 1.5% in the top, locked.
+     - sign-off ir check at both levels
+     - not run yet
+   * - 9
+     - H-tree drops were planned on M6, which is horizontal.
+     - lesser
+     - Horizontal segments on M6, vertical ones on M7.
+     - H-tree layer check in CI
+     - not built yet
+   * - 10
+     - A 6-point minimum refused a 3-point coarse level.
+     - lesser
+     - Sizes run from 3 to 24, with multiple wraps.
+     - bench run ``test=sizes`` (3 x 3 x 3)
+     - not run yet
+   * - 11
+     - Coefficients with 11 fraction bits cannot hold 1.0.
+     - lesser
+     - Kernel factors are scaled below 1 and the amplitude goes into the
+       16-bit weight.
+     - bench run ``test=saturation``
+     - not run yet
+   * - 12
+     - A START or charge beat in the first cycle after rst_n could reach a
+       slice still in reset.
+     - lesser
+     - START and s_axis_tready wait for READY, which needs every slice out
+       of reset.
+     - bench run ``test=resets`` (first-cycle accesses)
+     - not run yet
+   * - 13
+     - The 3,200-cycle goal cannot hold at one lane.
+     - lesser
+     - The goal holds at the planned two lanes; one lane would be a listed
+       miss.
+     - first synthesis record, which sets LANES
+     - not run yet
+   * - 14
+     - Hold into 888 SRAM inputs a slice (50 ps in Liberty) takes much of
+       the 7% hold-buffer share.
+     - lesser
+     - The share is held at each level and SRAM hold is budgeted first.
+     - hold-buffer share script at each level
+     - not built yet
+   * - 15
+     - axil_clk on the north edge needed about 450 ps of padding to meet
+       clk's arrival.
+     - lesser
+     - The axil_clk pin sits beside clk on the south edge, and its trunk
+       follows clk's.
+     - flat timing of clk and axil_clk paths at SS and FF
+     - not built yet
+   * - 16
+     - A 20 ps insertion margin was less than the 5% derate.
+     - lesser
+     - Insertion is measured as propagated latency without derates,
+       budget 250 + 360 ps with 30 ps kept.
+     - insertion and skew script
+     - not built yet
+   * - 17
+     - Top registers hung at the root share no clock path with the slice
+       trees, about 48 ps of OCV on hold.
+     - lesser
+     - Each top register hangs near its slice's leaf.
+     - table of tap arrivals and boundary hold slack at SS and FF
+     - not built yet
+   * - 18
+     - About 1,300 wires cross the spine's centre on three horizontal
+       layers.
+     - lesser
+     - The potential gather is a chain, not a star.
+     - top global-route congestion map in its run record
+     - not run yet
+   * - 19
+     - Four global barriers a term crowded the overhead.
+     - lesser
+     - x, y and z are sequenced in each slice; only the turn waits for all
+       eight.
+     - bench run ``test=workload``
+     - not run yet
+   * - 20
+     - Hold on scan paths between clock-gated flops is never signed off.
+       In func sign-off scan_en is 0 and in shift the ICGs pass no edge,
+       so a capture clock 60 ps late breaks the chain while every mode
+       passes.
+     - high
+     - A flat timing run of the project's own on the extracted netlists,
+       at SS and FF, with scan_en free, fails on any scan-path hold
+       violation or any flop without a clock.
+     - flat timing script, shift paths
+     - not built yet
+   * - 21
+     - The stream-in unit needs the grid sizes before START latches them,
+       so a 12-point level after a 24-point one sent beats to the wrong
+       slices.
+     - high
+     - GRID is latched into a load set at a load's first beat, and START
+       copies that set to the run and unload configuration.
+     - bench runs ``test=sizes`` (levels of different sizes in
+       sequence) and ``test=registers`` (GRID written during a load)
+     - not run yet

@@ -1,0 +1,126 @@
+# ---------------------------------------------------------------------
+# Makefile: synthesis and slice layout stages
+# ---------------------------------------------------------------------
+
+include flow/platform.mk
+include tools/tools.mk
+
+PYTHON       ?= python3
+BUILD        := build
+SLICE        := $(BUILD)/msm_slice
+ENGINE       := $(BUILD)/msm_engine
+STAMPS       := $(SLICE)/stamps
+
+SLICE_PARAMS ?= LANES=2
+SCAN_STITCH  ?= 0
+RTL          := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: check synth slice-synth engine-synth slice-floorplan slice-place slice-check \
+        slice-picture
+
+# =====================================================================
+# Tests
+# =====================================================================
+check:
+	$(PYTHON) -m pytest -q tests
+
+# =====================================================================
+# Stages by content
+# =====================================================================
+# A stage runs again only when the sha256 of its input files or of its
+# settings changes; dates do not count. A stage that fails leaves no
+# stamp, so the next call runs it again.
+# $(call stage,NAME,STAMP,INPUT_FILES,SETTINGS,COMMAND)
+define stage
+	@mkdir -p $(dir $(2))
+	@sum=$$( { echo '$(strip $(4))'; sha256sum $(3); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(2) ] && [ "$$(cat $(2))" = "$$sum" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(2); echo "$(1): running"; \
+	  $(5) && echo "$$sum" > $(2); \
+	fi
+endef
+
+# =====================================================================
+# Synthesis
+# =====================================================================
+synth: slice-synth engine-synth
+
+SYNTH_INPUTS        = $(RTL) $(SYNTH_SCRIPT) tools/tools.mk flow/platform.mk $(SLOW_LIBS)
+SLICE_SYNTH_INPUTS  = $(SYNTH_INPUTS) constraints/msm_slice.sdc
+SLICE_SYNTH_CMD     = mkdir -p $(SLICE)/synth && \
+  $(call synth_run,msm_slice,$(SLICE)/synth,$(SLICE_PARAMS),,rst_n,constraints/msm_slice.sdc)
+
+slice-synth:
+	$(call stage,slice-synth,$(STAMPS)/synth.sha,$(SLICE_SYNTH_INPUTS), \
+	  $(SLICE_PARAMS) $(SYNTH_LEAK_PRICE) $(SYNTH_DERATE),$(SLICE_SYNTH_CMD))
+	@cat $(SLICE)/synth/counts.rpt
+
+# The slice is a black box at the top: it is hardened on its own.
+ENGINE_SYNTH_INPUTS = $(SYNTH_INPUTS) constraints/msm_engine.sdc
+ENGINE_SYNTH_CMD    = mkdir -p $(ENGINE)/synth && \
+  $(call synth_run,msm_engine,$(ENGINE)/synth,,msm_slice,rst_n axil_rst_n,constraints/msm_engine.sdc)
+
+engine-synth:
+	$(call stage,engine-synth,$(ENGINE)/stamps/synth.sha,$(ENGINE_SYNTH_INPUTS), \
+	  $(SYNTH_LEAK_PRICE) $(SYNTH_DERATE),$(ENGINE_SYNTH_CMD))
+	@cat $(ENGINE)/synth/counts.rpt
+
+# =====================================================================
+# Slice layout (ORFS)
+# =====================================================================
+SLICE_NETLIST   := $(CURDIR)/$(SLICE)/synth/msm_slice.v
+SLICE_FLOORPLAN := $(CURDIR)/$(SLICE)/floorplan
+SLICE_ORFS      := $(CURDIR)/$(SLICE)/orfs
+SLICE_RESULTS   := $(SLICE_ORFS)/results/asap7/msm_slice/base
+SLICE_PLACE     := $(SLICE)/place
+
+# The platform sets DONT_USE_CELLS with '=', which only the command
+# line overrides.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/msm_slice/config.mk \
+  WORK_HOME=$(SLICE_ORFS) FLOW_HOME=$(FLOW_HOME) \
+  PROJECT_ROOT=$(CURDIR) SLICE_NETLIST=$(SLICE_NETLIST) \
+  SLICE_FLOORPLAN=$(SLICE_FLOORPLAN) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SCAN_STITCH=$(SCAN_STITCH) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+
+FLOORPLAN_INPUTS = $(SLICE_NETLIST) constraints/msm_slice.sdc \
+  flow/msm_slice/floorplan.py flow/msm_slice/config.mk \
+  flow/msm_slice/scan_swap.tcl flow/platform.mk tools/tools.mk
+FLOORPLAN_CMD = \
+  $(PYTHON) flow/msm_slice/floorplan.py --netlist $(SLICE_NETLIST) \
+    --lef $(CELL_LEFS) $(SRAM_LEF) --out $(SLICE_FLOORPLAN) && \
+  rm -rf $(SLICE_ORFS) && \
+  $(ORFS) do-yosys do-1_synth do-floorplan
+
+slice-floorplan: slice-synth
+	$(call stage,slice-floorplan,$(STAMPS)/floorplan.sha,$(FLOORPLAN_INPUTS), \
+	  $(THREADS),$(FLOORPLAN_CMD))
+
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/msm_slice/place_repair.tcl \
+  flow/msm_slice/scan_stitch.tcl flow/msm_slice/report_place.tcl
+PLACE_CMD = \
+  $(ORFS) do-place && \
+  REPORT_DIR=$(SLICE_PLACE) PLACED_DB=$(SLICE_RESULTS)/3_place.odb \
+  SDC=constraints/msm_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+  $(PNR_RUN) flow/msm_slice/report_place.tcl > $(SLICE_PLACE).log 2>&1
+
+slice-place: slice-floorplan
+	@mkdir -p $(SLICE_PLACE)
+	$(call stage,slice-place,$(STAMPS)/place.sha,$(PLACE_INPUTS),$(SCAN_STITCH),$(PLACE_CMD))
+	@cat $(SLICE_PLACE)/summary.rpt
+
+slice-check: slice-place
+	$(PYTHON) flow/msm_slice/check_slice.py --def $(SLICE_PLACE)/msm_slice.def \
+	  --plan $(SLICE_FLOORPLAN)/floorplan.json --pdn $(SLICE_FLOORPLAN)/pdn.tcl \
+	  --config flow/msm_slice/config.mk --lef $(CELL_LEFS) $(SRAM_LEF)
+
+# The router's databases are not read by openroad, so the picture is
+# drawn from the placed DEF.
+slice-picture: slice-place
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
+	SRAM_LEF=$(SRAM_LEF) DEF=$(SLICE_PLACE)/msm_slice.def PNG=$(SLICE_PLACE)/msm_slice.png \
+	  openroad -exit -gui -no_splash flow/msm_slice/picture.tcl > $(SLICE_PLACE)/picture.log 2>&1

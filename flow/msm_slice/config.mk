@@ -1,0 +1,54 @@
+# ---------------------------------------------------------------------
+# config.mk: ORFS settings of the slice partition
+# ---------------------------------------------------------------------
+
+# The top Makefile gives PROJECT_ROOT, SLICE_NETLIST and
+# SLICE_FLOORPLAN (the folder that floorplan.py writes).
+export DESIGN_NAME              = msm_slice
+export DESIGN_NICKNAME          = msm_slice
+export PLATFORM                 = asap7
+
+# =====================================================================
+# Inputs
+# =====================================================================
+export SYNTH_NETLIST_FILES      = $(SLICE_NETLIST)
+export VERILOG_FILES            = $(SLICE_NETLIST)
+export SDC_FILE                 = $(PROJECT_ROOT)/constraints/msm_slice.sdc
+
+export ASAP7_USE_VT             = LVT RVT SLVT
+export CORNER                   = WC
+export CORNERS                  = slow fast
+export SLOW_LIB_FILES           = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ADDITIONAL_LEFS          = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS          = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# =====================================================================
+# Floorplan
+# =====================================================================
+include $(SLICE_FLOORPLAN)/floorplan.mk
+
+export MACRO_PLACEMENT_TCL      = $(SLICE_FLOORPLAN)/macros.tcl
+export IO_CONSTRAINTS           = $(SLICE_FLOORPLAN)/pins.tcl
+export PDN_TCL                  = $(SLICE_FLOORPLAN)/pdn.tcl
+export POST_FLOORPLAN_TCL       = $(PROJECT_ROOT)/flow/msm_slice/scan_swap.tcl
+
+export MIN_ROUTING_LAYER        = M2
+export MAX_ROUTING_LAYER        = M6
+
+# =====================================================================
+# Placement
+# =====================================================================
+export PLACE_DENSITY            = 0.62
+export GPL_TIMING_DRIVEN        = 1
+export GPL_ROUTABILITY_DRIVEN   = 1
+export TNS_END_PERCENT          = 100
+export POST_DETAIL_PLACE_TCL    = $(PROJECT_ROOT)/flow/msm_slice/place_repair.tcl
+
+# Chains are stitched by location once the cells have places. The step
+# is off unless SCAN_STITCH=1, so that the scan outputs keep the RTL's
+# tie-off until the chains are taken into sign-off.
+ifeq ($(SCAN_STITCH),1)
+export POST_GLOBAL_PLACE_TCL    = $(PROJECT_ROOT)/flow/msm_slice/scan_stitch.tcl
+endif
+

@@ -211,7 +211,7 @@ only there. When it disagrees, TLAST_ERR is set and the beat counts as
 usual.
 
 s_axis_tready is high when READY is set and BUSY is clear, and low
-otherwise, also during rst_n. A charge load may therefore overlap the
+otherwise, also during rst_n (section 6). A charge load may therefore overlap the
 unload of the previous level's potential.
 
 4.2 Potential out
@@ -223,7 +223,7 @@ for (x, y, wz) carries z = 8wz + k as value k, and 0 for z >= nz.
 m_axis_tlast is set on the last beat. The stream follows the AXI4-Stream
 rules: once m_axis_tvalid is high, data and tlast hold until the
 transfer. With m_axis_tready held high the grid streams at one beat a
-cycle after the first. m_axis_tvalid is low during rst_n.
+cycle after the first. m_axis_tvalid is low during rst_n (section 6).
 
 5 Operation
 ===========
@@ -272,6 +272,7 @@ W1C and setting event in one cycle                the bit is set
 configuration write during a load or a run        takes effect for the next load or START
 START during a run or an unload                   refused, START_ERR
 START before a complete charge grid               refused, START_ERR
+START in the clk cycle of a load's first beat     the beat is taken and START refused, START_ERR
 charge beat during a run                          not accepted (s_axis_tready low)
 charge beat during an unload                      accepted; the load proceeds normally
 GRID write after a load's first beat              used by the next load only
@@ -294,9 +295,12 @@ axil_rst_n  4 axil_clk cycles     every register, the sticky bits, irq and the
 ==========  ====================  ==============================================
 
 The grid buffers are not cleared by either reset. No port accepts a
-transfer while the logic behind it is in reset. While rst_n is low
-s_axis_tready and m_axis_tvalid are low. While axil_rst_n is low
-awready, wready, arready, bvalid and rvalid are low.
+transfer while the logic behind it is in reset. From the first clk
+edge that samples rst_n low, s_axis_tready stays low until READY
+rises, and m_axis_tvalid stays low until the next unload. A beat
+transferred at that first edge belongs to the abandoned load or
+unload. While axil_rst_n is low awready, wready, arready, bvalid and
+rvalid are low.
 
 6.1 rst_n alone
 ---------------

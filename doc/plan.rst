@@ -91,8 +91,11 @@ The sequencer in the top runs each term as follows:
    writing (first term) or adding them into POT, and reports
    ``seq_z_done``.
 
-After the last term the stream-out unit reads POT from the slices and
-sends the potential on m_axis.
+Within a slice the passes overlap where their data allow. The first y
+strip is read while the x pass finishes its last plane, and the z pass
+reads each column word as soon as the turn has written it, so it
+overlaps the turn's last plane. After the last term the stream-out
+unit reads POT from the slices and sends the potential on m_axis.
 
 3.2 Passes in a slice
 ---------------------
@@ -218,7 +221,21 @@ of the previous term. It issues seq_turn_start only after every slice
 has reported seq_xy_done for the term, to all slices in the same cycle.
 chg_valid is only asserted while no term runs, and pot_req only after
 the last term's seq_z_done. The slice needs no back-pressure on any of
-them.
+them. The sizes must be valid with the first command that uses them
+and stay stable until the unload ends.
+
+seq_ready is rst_n delayed by two edges. seq_xy_done is a one-cycle
+pulse one edge after the last WK2 write. seq_z_done is a one-cycle
+pulse once both the last POT write and the last turn write have
+happened, so a slice that owns no column still waits for the turn.
+xbar_out is zero outside the turn and for planes that the slice does
+not own. pot_data is meaningful only while pot_valid is high.
+
+Inside the slice, words of WK1 and WK2 in plane layout are stored
+rotated by the slice index (position r holds x = 8w + (s + r) mod 8),
+and WK1 words in column layout are in link order (position r holds
+z = 8j + (t - r) mod 8). The staging registers restore the natural
+order. CHG and POT words are in natural order.
 
 5.3 Cycle timing
 ----------------

@@ -593,6 +593,16 @@ module msm_pass_ctrl #(
     end
   end
 
-  a_turn_read_to_write : assert property (@(posedge clk) disable iff (rst) turn_write_port == $past(turn_read_port, 5));
+  // The check waits for a first reset, because a random start state
+  // fills its history with values that no reset has cleared
+  bit turn_check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn_check_armed <= 1'b1;
+    end
+  end
+
+  a_turn_read_to_write : assert property (@(posedge clk) disable iff (rst || !turn_check_armed) turn_write_port == $past(turn_read_port, 5));
 
 endmodule

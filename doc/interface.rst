@@ -153,7 +153,8 @@ Bit    Name          Kind    Meaning
 10     TLAST_ERR     sticky  s_axis_tlast disagreed with the beat count (section 4.1)
 =====  ============  ======  ===========================================================
 
-irq is DONE AND IRQ_ENABLE bit 0, registered on axil_clk.
+irq is DONE AND IRQ_ENABLE bit 0, registered on axil_clk, so it
+follows them one axil_clk cycle later.
 
 3.1 Register writes
 -------------------
@@ -162,7 +163,9 @@ Byte strobes are honoured. A field takes the bytes whose strobe is
 set and keeps the others. CTRL.START is taken only with wstrb[0], and
 the sticky bits of STATUS only with wstrb[1].
 
-GRID and TERMS hold only legal values. A write to GRID whose resulting
+GRID and TERMS hold only legal values. Bits that no field uses are
+dropped before the check, so 0x00E3E3E3 is a legal 3 x 3 x 3. A
+write to GRID whose resulting
 nx, ny or nz lies outside 3 to 24, or a write to TERMS whose resulting
 T lies outside 1 to 4, is ignored as a whole and answered SLVERR.
 Writes to STATUS bits other than the sticky ones and to ID are ignored
@@ -185,6 +188,9 @@ next cycle and are held until rready.
 
 An address that no register uses is answered SLVERR. Its write has no
 effect and its read returns 0.
+
+A reset of the axil_clk domain drops a write response or read data
+that waits, and no response to that request follows.
 
 A read and a write accepted in the same cycle are independent. When
 both name the same register, the read returns the value before the
@@ -239,7 +245,8 @@ A level runs as follows:
    the weights and the coefficients of terms 0 to T-1 are latched, and
    BUSY rises.
 4. The engine computes T terms. BUSY falls and UNLOAD rises as the
-   potential begins to stream.
+   stream-out unit begins to read the potential, up to 16 clk cycles
+   before the first beat.
 5. After the last potential beat, UNLOAD falls, DONE is set and, if
    enabled, irq rises.
 
@@ -255,8 +262,13 @@ first potential beat is at most 3,200 clk cycles a term.
 
 START is accepted only when READY and CHARGE_VALID are set and BUSY and
 UNLOAD are clear. Otherwise it has no effect, and START_ERR is set.
-While the clk domain is in reset, a START has no effect and sets
-nothing.
+While rst_n is low, a START has no effect and sets nothing. Between the
+release of rst_n and READY, a START never begins a level, and whether
+it sets START_ERR is not specified.
+
+START takes effect in the clk domain a few cycles after its write
+handshake. A charge beat accepted in between begins a new load, so
+CHARGE_VALID falls and the START is refused with START_ERR.
 
 5.3 Requests that meet
 ----------------------
@@ -321,7 +333,9 @@ Every register returns to its reset value, the sticky bits clear and
 irq falls. The clk domain goes on: a load, run or unload in progress
 completes with the configuration it latched. A level that completes
 after axil_rst_n is released sets DONE as usual. One that completes
-while axil_rst_n is low leaves DONE clear. A START whose write
+while axil_rst_n is low leaves DONE clear. For a level whose last beat
+comes 1 to 4 clk cycles before the release, DONE may or may not be
+set. A START whose write
 handshake completed before axil_rst_n is asserted takes effect.
 
 6.3 Both together

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------
-# Makefile: synthesis and slice layout stages
+# Makefile: checks, synthesis and layout stages of both levels
 # ---------------------------------------------------------------------
 
 include flow/platform.mk
@@ -12,17 +12,49 @@ ENGINE       := $(BUILD)/msm_engine
 STAMPS       := $(SLICE)/stamps
 
 SLICE_PARAMS ?= LANES=2
-SCAN_STITCH  ?= 0
+SCAN_STITCH  ?= 1
 RTL          := $(sort $(wildcard rtl/*.sv))
 
 .PHONY: check synth slice-synth engine-synth slice-floorplan slice-place slice-check \
         slice-picture
 
+include tests/unit/slice.mk
+include tests/unit/engine.mk
+
 # =====================================================================
-# Tests
+# Checks run by CI
 # =====================================================================
-check:
+# Each step stops make on a failure. The flow runs at full size up to
+# placement at both levels, and the sign-off command judges the sources
+# and the placed layouts' constraints.
+SIGNOFF      ?= signoff
+SIGNOFF_OUT  := $(BUILD)/signoff
+SIGNOFF_FUNC ?= lock,design,bench
+
+.PHONY: check check-model check-units check-function check-flow check-early
+
+check: check-model check-units check-function check-flow check-early
+	@echo "check: 5 passed, 0 failed"
+
+check-model:
 	$(PYTHON) -m pytest -q tests
+
+check-units: slice-lint slice-test engine-smoke
+
+check-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/msm_slice.toml --only $(SIGNOFF_FUNC) -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/msm_slice.function
+	$(SIGNOFF) run signoff/msm_engine.toml --only $(SIGNOFF_FUNC) -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/msm_engine.function
+
+check-flow: slice-check engine-place
+	$(PYTHON) scripts/flow_gate.py msm_slice $(SLICE_PLACE)/summary.rpt
+	$(PYTHON) scripts/flow_gate.py msm_engine $(ENGINE)/place/summary.rpt
+
+check-early: check-flow
+	$(SIGNOFF) run signoff/msm_slice.toml --early $(SLICE_PLACE)/msm_slice.def -j $(THREADS)
+	$(SIGNOFF) run signoff/msm_engine.toml --early $(ENGINE)/place/msm_engine.def -j $(THREADS)
 
 # =====================================================================
 # Stages by content
@@ -100,7 +132,7 @@ slice-floorplan: slice-synth
 	  $(THREADS),$(FLOORPLAN_CMD))
 
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/msm_slice/place_repair.tcl \
-  flow/msm_slice/scan_stitch.tcl flow/msm_slice/report_place.tcl
+  flow/msm_slice/scan_stitch.tcl flow/msm_slice/report_place.tcl flow/place_checks.tcl
 PLACE_CMD = \
   $(ORFS) do-place && \
   REPORT_DIR=$(SLICE_PLACE) PLACED_DB=$(SLICE_RESULTS)/3_place.odb \
@@ -124,3 +156,8 @@ slice-picture: slice-place
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
 	SRAM_LEF=$(SRAM_LEF) DEF=$(SLICE_PLACE)/msm_slice.def PNG=$(SLICE_PLACE)/msm_slice.png \
 	  openroad -exit -gui -no_splash flow/msm_slice/picture.tcl > $(SLICE_PLACE)/picture.log 2>&1
+
+# =====================================================================
+# Engine layout
+# =====================================================================
+include flow/msm_engine/engine.mk

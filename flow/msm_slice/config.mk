@@ -45,9 +45,9 @@ export GPL_ROUTABILITY_DRIVEN   = 1
 export TNS_END_PERCENT          = 100
 export POST_DETAIL_PLACE_TCL    = $(PROJECT_ROOT)/flow/msm_slice/place_repair.tcl
 
-# Chains are stitched by location once the cells have places. The step
-# is off unless SCAN_STITCH=1, so that the scan outputs keep the RTL's
-# tie-off until the chains are taken into sign-off.
+# Chains are stitched by location once the cells have places.
+# SCAN_STITCH=0 leaves the scan inputs open, which check_setup then
+# reports as unconstrained endpoints.
 ifeq ($(SCAN_STITCH),1)
 export POST_GLOBAL_PLACE_TCL    = $(PROJECT_ROOT)/flow/msm_slice/scan_stitch.tcl
 endif

@@ -76,6 +76,7 @@ foreach flavour {L R SL} {
 puts $summary [format "%-24s %10d" "scan flops" $scan_flops]
 puts $summary [format "%-24s %10d" "plain flops" $flops]
 puts $summary [format "%-24s %10.1f um2" "cell area" $cell_area]
+source [file join [file dirname [info script]] .. place_checks.tcl]
 close $summary
 
 write_def $out/msm_slice.def

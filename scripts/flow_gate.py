@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------
+# flow_gate.py: pass or fail a placed level for CI
+# ---------------------------------------------------------------------
+"""Read a placement summary and fail on negative setup slack that
+signoff/pending does not list, on check_setup findings, on illegal
+placement and on unconnected supply pins."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+FIGURES = {
+    "setup_slow": re.compile(r"^setup WNS \(slow\)\s+(-?[\d.]+) ps", re.M),
+    "setup_fast": re.compile(r"^setup WNS \(fast\)\s+(-?[\d.]+) ps", re.M),
+    "check_setup": re.compile(r"^check_setup lines\s+(\d+)", re.M),
+    "placement": re.compile(r"^placement faults\s+(\d+)", re.M),
+    "supply": re.compile(r"^unconnected supply pins\s+(\d+)", re.M),
+}
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def judge(level, summary_text, pending):
+    failures = []
+    values = {}
+    for name, pattern in FIGURES.items():
+        match = pattern.search(summary_text)
+        if match is None:
+            failures.append(f"{name}: no figure in the summary")
+            continue
+        values[name] = float(match.group(1))
+
+    for corner in ("slow", "fast"):
+        key = f"setup_{corner}"
+        if key in values and values[key] < 0:
+            listed = f"flow_{level}_place_setup" in pending
+            if not listed:
+                failures.append(f"{key}: {values[key]:.1f} ps, not listed in signoff/pending")
+    for key, what in (("check_setup", "check_setup findings"),
+                      ("placement", "placement faults"),
+                      ("supply", "unconnected supply pins")):
+        if values.get(key, 0) > 0:
+            failures.append(f"{what}: {values[key]:.0f}")
+    return values, failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("summary", type=Path)
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    args = parser.parse_args()
+
+    if not args.summary.exists():
+        print(f"FAIL {args.level}: {args.summary} is missing")
+        return 1
+    values, failures = judge(args.level, args.summary.read_text(), pending_keys(args.pending))
+    for name, value in values.items():
+        print(f"  {name:12s} {value:10.1f}")
+    for failure in failures:
+        print(f"FAIL {args.level}: {failure}")
+    if not failures:
+        print(f"PASS {args.level} placement gate")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -37,3 +37,9 @@ PNR_RUN       := $(PNR_EXE) -exit -no_splash -threads $(THREADS)
 # =====================================================================
 SIM_EXE       := poppy
 EQUIV_EXE     := eqcheck
+
+# Four-state smoke run: the test fails if a control output of the engine
+# is unknown once both resets have acted, which two-state runs can't see.
+.PHONY: sim-four-state
+sim-four-state:
+	$(SIM_EXE) sim -f tests/unit/msm_engine_smoke.f --top msm_engine_smoke_tb --seed 1

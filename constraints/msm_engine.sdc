@@ -41,6 +41,15 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# In the flow alone, paths from scan_en are bound by the shift cycle,
+# not by clk, because scan_en only changes while the chains shift at
+# 5,000 ps and is held at 0 in functional operation. Sign-off's own
+# modes time them exactly (a constant in func, the 5,000 ps clock in
+# shift), so this bound cannot hide a miss there.
+if {$sdc_mode eq "flow"} {
+  set_max_delay 3500 -from [get_ports scan_en]
+}
+
 # =====================================================================
 # Derates
 # =====================================================================

@@ -16,6 +16,38 @@ sdc  = ["constraints/msm_slice_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# =====================================================================
+# Port budgets
+# =====================================================================
+# The slice's share of each boundary path, derived in the slice
+# constraints from the top's registers about 300 um away. The crossbar
+# ports give the top the larger share, since its spine register spans
+# the slices in one cycle each way.
+
+[[timing.port]]
+name      = "xbar_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

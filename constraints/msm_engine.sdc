@@ -41,13 +41,17 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
-# In the flow alone, paths from scan_en are bound by the shift cycle,
-# not by clk, because scan_en only changes while the chains shift at
-# 5,000 ps and is held at 0 in functional operation. Sign-off's own
-# modes time them exactly (a constant in func, the 5,000 ps clock in
-# shift), so this bound cannot hide a miss there.
+# In the flow alone, paths from scan_en and the scan inputs and to the
+# scan outputs are bound by the shift cycle, not by clk. scan_en only
+# changes while the chains shift at 5,000 ps, and it is held at 0 in
+# functional operation, where it also holds the slices' scan inputs and
+# the engine's scan outputs at 0. Sign-off's own modes time these paths
+# exactly (constants in func, the 5,000 ps clock in shift), so this
+# bound cannot hide a miss there.
 if {$sdc_mode eq "flow"} {
   set_max_delay 3500 -from [get_ports scan_en]
+  set_max_delay 3500 -from [get_ports scan_in*]
+  set_max_delay 3500 -to [get_ports scan_out*]
 }
 
 # =====================================================================

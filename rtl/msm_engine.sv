@@ -314,6 +314,8 @@ module msm_engine (
   // Slice ports -------------------------------------------------------
 
   logic [7:0]           slice_rst_n;
+  logic [31:0]          chain_in;
+  logic [31:0]          chain_out;
   logic [7:0][4:0]      seq_nx;
   logic [7:0][4:0]      seq_ny;
   logic [7:0][4:0]      seq_nz;
@@ -723,8 +725,8 @@ module msm_engine (
     .xbar_out       (xbar_out[0]),
     .xbar_in        (xbar_in[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[3:0]),
-    .scan_out       (scan_out[3:0])
+    .scan_in        (chain_in[3:0]),
+    .scan_out       (chain_out[3:0])
   );
 
   msm_slice u_slice1 (
@@ -753,8 +755,8 @@ module msm_engine (
     .xbar_out       (xbar_out[1]),
     .xbar_in        (xbar_in[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:4]),
-    .scan_out       (scan_out[7:4])
+    .scan_in        (chain_in[7:4]),
+    .scan_out       (chain_out[7:4])
   );
 
   msm_slice u_slice2 (
@@ -783,8 +785,8 @@ module msm_engine (
     .xbar_out       (xbar_out[2]),
     .xbar_in        (xbar_in[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:8]),
-    .scan_out       (scan_out[11:8])
+    .scan_in        (chain_in[11:8]),
+    .scan_out       (chain_out[11:8])
   );
 
   msm_slice u_slice3 (
@@ -813,8 +815,8 @@ module msm_engine (
     .xbar_out       (xbar_out[3]),
     .xbar_in        (xbar_in[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:12]),
-    .scan_out       (scan_out[15:12])
+    .scan_in        (chain_in[15:12]),
+    .scan_out       (chain_out[15:12])
   );
 
   msm_slice u_slice4 (
@@ -843,8 +845,8 @@ module msm_engine (
     .xbar_out       (xbar_out[4]),
     .xbar_in        (xbar_in[4]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[19:16]),
-    .scan_out       (scan_out[19:16])
+    .scan_in        (chain_in[19:16]),
+    .scan_out       (chain_out[19:16])
   );
 
   msm_slice u_slice5 (
@@ -873,8 +875,8 @@ module msm_engine (
     .xbar_out       (xbar_out[5]),
     .xbar_in        (xbar_in[5]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:20]),
-    .scan_out       (scan_out[23:20])
+    .scan_in        (chain_in[23:20]),
+    .scan_out       (chain_out[23:20])
   );
 
   msm_slice u_slice6 (
@@ -903,8 +905,8 @@ module msm_engine (
     .xbar_out       (xbar_out[6]),
     .xbar_in        (xbar_in[6]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[27:24]),
-    .scan_out       (scan_out[27:24])
+    .scan_in        (chain_in[27:24]),
+    .scan_out       (chain_out[27:24])
   );
 
   msm_slice u_slice7 (
@@ -933,11 +935,16 @@ module msm_engine (
     .xbar_out       (xbar_out[7]),
     .xbar_in        (xbar_in[7]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[31:28]),
-    .scan_out       (scan_out[31:28])
+    .scan_in        (chain_in[31:28]),
+    .scan_out       (chain_out[31:28])
   );
 
   // Top chains are stitched by the flow
+  // Scan inputs and outputs are held at 0 in functional operation, so
+  // that the long routes between the slices and the east edge carry no
+  // functional timing path and do not toggle.
+  assign chain_in        = scan_in[31:0] & {32{scan_en}};
+  assign scan_out[31:0]  = chain_out & {32{scan_en}};
   assign scan_out[35:32] = '0;
 
 endmodule

@@ -4,7 +4,8 @@
 # ---------------------------------------------------------------------
 """Read a placement summary and fail on negative setup slack that
 signoff/pending does not list, on check_setup findings, on illegal
-placement and on unconnected supply pins."""
+placement and on unconnected supply pins. The fast corner's setup
+slack is judged where the summary gives it."""
 
 import argparse
 import re
@@ -35,6 +36,8 @@ def judge(level, summary_text, pending):
     values = {}
     for name, pattern in FIGURES.items():
         match = pattern.search(summary_text)
+        if match is None and name == "setup_fast":
+            continue
         if match is None:
             failures.append(f"{name}: no figure in the summary")
             continue

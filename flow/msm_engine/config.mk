@@ -1,0 +1,68 @@
+# ---------------------------------------------------------------------
+# config.mk: ORFS settings of the engine top
+# ---------------------------------------------------------------------
+
+# engine.mk gives PROJECT_ROOT, ENGINE_NETLIST, ENGINE_FLOORPLAN (the
+# folder that floorplan.py writes) and SLICE_ABSTRACT (the folder of
+# the slice's LEF and timing views).
+export DESIGN_NAME         = msm_engine
+export DESIGN_NICKNAME     = msm_engine
+export PLATFORM            = asap7
+
+# =====================================================================
+# Inputs
+# =====================================================================
+export SYNTH_NETLIST_FILES = $(ENGINE_NETLIST)
+export VERILOG_FILES       = $(ENGINE_NETLIST)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/msm_engine.sdc
+
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/msm_slice_slow.lib
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/msm_slice_fast.lib
+export ADDITIONAL_LEFS     = $(SLICE_ABSTRACT)/msm_slice.lef
+export ADDITIONAL_LIBS     = $(SLICE_ABSTRACT)/msm_slice_slow.lib
+
+# =====================================================================
+# Floorplan
+# =====================================================================
+include $(ENGINE_FLOORPLAN)/geometry.mk
+
+export ENGINE_GEOMETRY     = $(ENGINE_FLOORPLAN)/geometry.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/msm_engine/macros.tcl
+export IO_CONSTRAINTS      = $(PROJECT_ROOT)/flow/msm_engine/pins.tcl
+export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/msm_engine/tapcell.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/msm_engine/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/msm_engine/pdn_check.tcl
+
+# Halo of the slices, as the row halo of floorplan.py
+export MACRO_PLACE_HALO    = 1.08 1.08
+
+# Pin layers
+# Side edges take M4 and M6, the north and south edges M5 and M7. The
+# clock pins are placed on M7 by pins.tcl.
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M5 M7
+
+# The top's signals and clocks stay at or below M7, under the M8 and
+# M9 power mesh that runs over the slices.
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# =====================================================================
+# Placement
+# =====================================================================
+# The spine holds the top's cells at about 15% of its rows. A target
+# density of 0.75 keeps the stream and port logic near its pins, where
+# 0.60 spread it along the spine.
+export PLACE_DENSITY       = 0.75
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT     = 100
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/msm_engine/place_repair.tcl
+
+# =====================================================================
+# Reports
+# =====================================================================
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/msm_engine/layer_rc.tcl

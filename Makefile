@@ -39,7 +39,7 @@ check: check-model check-units check-function check-flow check-early
 check-model:
 	$(PYTHON) -m pytest -q tests
 
-check-units: slice-lint slice-test engine-smoke sim-four-state
+check-units: slice-lint engine-lint slice-test engine-smoke sim-four-state
 
 check-function:
 	$(SIGNOFF) lock

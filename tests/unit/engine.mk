@@ -10,7 +10,7 @@ ENGINE_SMOKE_TB    = tests/unit/msm_engine_smoke_tb.sv
 .PHONY: engine-lint engine-smoke
 
 engine-lint:
-	verilator --lint-only -Wall --top-module msm_engine rtl/*.sv sim/*.v
+	verilator --lint-only -Wall --top-module msm_engine tests/unit/lint.vlt rtl/*.sv sim/*.v
 
 # The reference loops run to a variable bound, so no unroll limit is set
 $(ENGINE_TEST_BUILD)/obj/Vmsm_engine_smoke_tb: $(wildcard rtl/*.sv sim/*.v) $(ENGINE_SMOKE_TB) $(ENGINE_SMOKE_LIST)

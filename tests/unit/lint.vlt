@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------
-// slice_lint.vlt: lint waivers of the slice
+// lint.vlt: lint waivers of the RTL
 // ---------------------------------------------------------------------
 
 `verilator_config

@@ -15,8 +15,8 @@ SLICE_TB     = tests/unit/msm_slice_tb.sv
 .PHONY: slice-lint slice-test
 
 slice-lint:
-	verilator --lint-only -Wall --top-module msm_slice tests/unit/slice_lint.vlt $(SLICE_RTL)
-	verilator --lint-only -Wall --top-module msm_slice -GLANES=1 tests/unit/slice_lint.vlt $(SLICE_RTL)
+	verilator --lint-only -Wall --top-module msm_slice tests/unit/lint.vlt $(SLICE_RTL)
+	verilator --lint-only -Wall --top-module msm_slice -GLANES=1 tests/unit/lint.vlt $(SLICE_RTL)
 
 $(SLICE_BUILD)/obj/Vmsm_slice_tb: $(SLICE_RTL) $(SLICE_TB)
 	mkdir -p $(SLICE_BUILD)/obj

@@ -276,7 +276,10 @@ axil_clk   1,333.4 ps           5,000 ps
 The modes are ``func`` and ``shift``. In sign-off, scan_en is 0 by case
 analysis in func and 1 in shift. The flow's own constraints leave
 scan_en free, so that shift paths are timed and hold-repaired in the
-flow. Each slice has four chains. The top has three clk chains and one
+flow, and bound the paths from scan_en and the scan ports by the shift
+cycle. The engine ANDs the slices' scan inputs and its scan outputs
+with scan_en, so that in functional operation the routes between the
+east edge and the far slices carry no timing path. Each slice has four chains. The top has three clk chains and one
 axil_clk chain of its own, so the engine has 36 chains. Clock gates are
 ICG cells with their test enable on scan_en.
 
@@ -302,27 +305,39 @@ top registers                   within 30 ps of the slices' mean arrival
 7 Floorplan
 ===========
 
-The engine is a rectangle of about 1.8:1. Slices 0 to 3 form the
-bottom row and slices 4 to 7 the top row, west to east, facing a
-horizontal spine. The top row is mirrored about x, so that every
-slice's port edge faces the spine. The first sizes are given below.
+The engine is a rectangle. Slices 0 to 3 form the bottom row and
+slices 4 to 7 the top row, west to east, facing a horizontal spine.
+The slice's port edge is its south edge, so the bottom row is mirrored
+about x (MX) and the top row stands upright, and every port edge faces
+the spine. The slice is sized from its synthesized area, so the engine
+follows from the slice. The sizes of the first placement at both
+levels are given below.
 
 ==========================  ============================================
-Item                        First value
+Item                        Value
 ==========================  ============================================
-slice                       about 157 x 157 um
-channel between slices      10 um (at most 12 um)
-spine                       full width, about 50 um high
-engine                      about 658 x 364 um
+slice                       136.458 x 152.280 um
+channel between slices      10.044 um (at most 12 um)
+spine                       full width, 50.22 um high
+side strips                 5.022 um, west and east
+engine                      586.008 x 354.780 um (1.65:1)
 ==========================  ============================================
+
+The ratio is 1.65 rather than about 1.8 because the slice came out
+taller than wide: its height is fixed by three 42 um SRAMs and the
+port band, and its width by its cell area (about 32,000 cells against
+the 40,000 estimated).
 
 In a slice the twelve SRAMs stand in four columns of three, one bank a
 column, perpendicular to the port edge, with WK1 and WK2 in the inner
 columns. A band of about 24 um along the port edge holds the port
 registers. Both streams have their pins on the west edge of the
-engine, the AXI4-Lite ports and irq on the north edge above the middle
-channel of the top row, clk at the centre of the south edge with
-axil_clk beside it, and scan on the east edge.
+engine, within the spine, and rst_n sits with them. The AXI4-Lite
+ports, axil_rst_n and irq are on the north edge above the middle
+channel of the top row. clk is at the centre of the south edge with
+axil_clk beside it. The scan ports are on the east edge. The middle
+channel of the bottom row and the centre of the spine are kept free of
+cells for the clock trunk.
 
 8 Power
 =======

@@ -31,6 +31,7 @@ corner_libs = $(foreach vt,$(VT_FLAVOURS), \
 SRAM_LIB     := $(LIB_DIR)/fakeram_256x64.lib
 SLOW_LIBS    := $(strip $(call corner_libs,SS)) $(SRAM_LIB)
 FAST_LIBS    := $(strip $(call corner_libs,FF)) $(SRAM_LIB)
+TYPICAL_LIBS := $(strip $(call corner_libs,TT)) $(SRAM_LIB)
 
 # =====================================================================
 # LEF

@@ -20,3 +20,43 @@ of each run is the file of the same number in this folder.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - 001
+     - 31741e8
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice 5,093; top n/a
+   * - 002
+     - 52bcb03
+     - msm_slice
+     - placement
+     - -23.8
+     - -107.6
+     - -11.0 (no tree)
+     - n/a
+     - n/a
+     - 6,012
+   * - 003
+     - 3fa60b0
+     - msm_slice
+     - placement
+     - +18.3
+     - 0.0
+     - -3.2 (no tree)
+     - n/a
+     - n/a
+     - 6,044
+   * - 004
+     - d514166
+     - msm_engine
+     - placement, global route estimate
+     - +34.1
+     - 0.0
+     - n/a
+     - 51 cells over 75% capacity
+     - n/a
+     - 5,549 (top cells, slices apart)

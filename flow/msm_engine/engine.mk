@@ -41,6 +41,7 @@ ENGINE_ABSTRACT_CMD = \
   grep -v '^ *set_driving_cell' constraints/msm_slice.sdc > $(SLICE_ABSTRACT_SDC) && \
   $(call abstract_run,slow,$(SLOW_LIBS),ABSTRACT_LEF=$(SLICE_ABSTRACT)/msm_slice.lef) && \
   $(call abstract_run,fast,$(FAST_LIBS)) && \
+  $(call abstract_run,typical,$(TYPICAL_LIBS)) && \
   echo $(SLICE_ABSTRACT_DB) > $(SLICE_ABSTRACT)/source.txt
 
 engine-abstract:

@@ -24,3 +24,8 @@ save_image -width 2400 {*}$options [file normalize $::env(IMAGE_OUT)/placed.png]
 save_image -width 2400 {*}$options \
   -area [list 0 [expr { $spine_bottom - 10 }] 220 [expr { $spine_top + 10 }]] \
   [file normalize $::env(IMAGE_OUT)/placed_spine_west.png]
+
+# Small copy for the README
+if {[info exists ::env(IMAGE_SMALL)]} {
+  save_image -width 800 {*}$options [file normalize $::env(IMAGE_SMALL)]
+}

@@ -29,7 +29,7 @@ include tests/unit/engine.mk
 # and the placed layouts' constraints.
 SIGNOFF      ?= signoff
 SIGNOFF_OUT  := $(BUILD)/signoff
-SIGNOFF_FUNC ?= lock,design,bench
+SIGNOFF_FUNC ?= lock,design,bench,mutants
 
 .PHONY: check check-model check-units check-function check-flow check-early
 

@@ -35,7 +35,7 @@ The findings and their fixes are listed in the following table.
        potential beat, over T; the unload is reported apart.
      - bench run ``test=workload`` (FIGURE term_cycles, unload_cycles);
        sign-off goal bench_term_cycles
-     - not run yet
+     - pass, term_cycles 3,024 and unload_cycles 1,728 (commit bb2841f)
    * - 2
      - One ring register stalled the x and z passes 2 to 4 cycles a row,
        because a row's first and last words stay live to its last cycle.
@@ -43,7 +43,7 @@ The findings and their fixes are listed in the following table.
      - A three-word shadow register is loaded with the next row while the
        current one is used.
      - bench run ``test=workload``; slice unit test at 24 x 24 x 24
-     - not run yet
+     - pass, 3,002 cycles a term in the unit test and 3,024 in the bench
    * - 3
      - With scan_en held at 1 in shift, OpenSTA passes no edge through the
        ICGs, so the flow never repaired chain hold.
@@ -60,7 +60,7 @@ The findings and their fixes are listed in the following table.
      - The slice is sized from the expected routed area, about
        157 x 157 um.
      - floorplan check on the placed and routed slice
-     - not run yet
+     - not run yet; 55.9% of the rows at placement (run 003)
    * - 5
      - Registering the crossbar ports in the slice and the top made the
        turn 8 or 9 stages, over the 7-cycle limit.
@@ -69,14 +69,14 @@ The findings and their fixes are listed in the following table.
        edge 5 after the WK2 read.
      - turn latency assertion in the slice; flat timing of the
        port-to-spine routes
-     - not run yet
+     - assertion holds in every bench run and the unit test; flat timing not run yet
    * - 6
      - Eight identical slices on one broadcast command could not rotate
        their turn lanes or know their planes (nz = 13).
      - medium
      - Each slice has a 3-bit slice_id, tied off in the top.
      - bench run ``test=sizes`` (13, 23 and non-cubic sizes)
-     - not run yet
+     - pass
    * - 7
      - A toggle crossing cleared by rst_n alone raised a false DONE in the
        axil_clk domain.
@@ -84,7 +84,7 @@ The findings and their fixes are listed in the following table.
      - Only held pulses cross, and no state spans the two domains.
      - bench run ``test=resets`` (each reset alone after a completed
        level, irq and STATUS checked)
-     - not run yet
+     - pass
    * - 8
      - A 1.0% drop share for the top could not be met at about 1.6 W/mm2.
      - medium
@@ -102,14 +102,14 @@ The findings and their fixes are listed in the following table.
      - lesser
      - Sizes run from 3 to 24, with multiple wraps.
      - bench run ``test=sizes`` (3 x 3 x 3)
-     - not run yet
+     - pass
    * - 11
      - Coefficients with 11 fraction bits cannot hold 1.0.
      - lesser
      - Kernel factors are scaled below 1 and the amplitude goes into the
        16-bit weight.
      - bench run ``test=saturation``
-     - not run yet
+     - pass
    * - 12
      - A START or charge beat in the first cycle after rst_n could reach a
        slice still in reset.
@@ -117,14 +117,14 @@ The findings and their fixes are listed in the following table.
      - START and s_axis_tready wait for READY, which needs every slice out
        of reset.
      - bench run ``test=resets`` (first-cycle accesses)
-     - not run yet
+     - pass
    * - 13
      - The 3,200-cycle goal cannot hold at one lane.
      - lesser
      - The goal holds at the planned two lanes; one lane would be a listed
        miss.
      - first synthesis record, which sets LANES
-     - not run yet
+     - done, LANES = 2 gives 32,037 cells a slice (run 001, run 003)
    * - 14
      - Hold into 888 SRAM inputs a slice (50 ps in Liberty) takes much of
        the 7% hold-buffer share.
@@ -160,14 +160,14 @@ The findings and their fixes are listed in the following table.
      - lesser
      - The potential gather is a chain, not a star.
      - top global-route congestion map in its run record
-     - not run yet
+     - 51 congested global-route cells, with free tracks, at the spine centre (run 004)
    * - 19
      - Four global barriers a term crowded the overhead.
      - lesser
      - x, y and z are sequenced in each slice; only the turn waits for all
        eight.
      - bench run ``test=workload``
-     - not run yet
+     - pass
    * - 20
      - Hold on scan paths between clock-gated flops is never signed off.
        In func sign-off scan_en is 0 and in shift the ICGs pass no edge,
@@ -188,4 +188,4 @@ The findings and their fixes are listed in the following table.
        copies that set to the run and unload configuration.
      - bench runs ``test=sizes`` (levels of different sizes in
        sequence) and ``test=registers`` (GRID written during a load)
-     - not run yet
+     - pass

@@ -346,3 +346,29 @@ Slices carry M1 and M2 rails, M5 and M6 straps and power pins on M7.
 The top adds M7 straps to reach the slices and M8 and M9 straps over
 the whole engine. The drop limit of 2% a rail is shared as 0.5% in the
 slice and 1.5% in the top, with 2.5 mW for each SRAM.
+
+9 Checks beyond the sign-off command
+====================================
+
+The sign-off command times each mode with scan_en held by case
+analysis, so neither mode checks hold on a scan path between flops
+behind clock gates: in func the scan paths are off, and in shift the
+ICGs pass no edge. The project's own checks therefore cover the items
+below. Each fails on a missed figure and on input that it can't read.
+
+=================================  ==================================================
+Check                              Rule
+=================================  ==================================================
+flat timing, both levels           top netlist and the eight slice netlists with their
+                                   extracted parasitics, setup and hold at SS and FF
+                                   in both modes
+scan-path hold                     the same flat run with scan_en free, failing on any
+                                   hold violation on a scan path and on any flop
+                                   without a clock
+insertion, skew and tap spread     640 ps from the clk pin, 120 ps across the engine,
+                                   60 ps within a slice, 15 ps across the taps
+utilization and channels           62 +- 2% routed in a slice, channels at most 12 um
+SLVT and hold-buffer shares        at most 35% of cells, under 7% of cell area
+scan shift                         a shift simulation through every chain
+four-state reset                   no control output unknown after both resets
+=================================  ==================================================

@@ -60,3 +60,13 @@ of each run is the file of the same number in this folder.
      - 51 cells over 75% capacity
      - n/a
      - 5,549 (top cells, slices apart)
+   * - 005
+     - 688fd2f
+     - both
+     - mutant check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - engine 26 of 30, slice 27 of 30 caught

@@ -31,7 +31,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_OUT  := $(BUILD)/signoff
 SIGNOFF_FUNC ?= lock,design,bench,mutants
 
-.PHONY: check check-model check-units check-function check-flow check-early
+.PHONY: check check-model check-units check-function check-flow check-early engine-check
 
 check: check-model check-units check-function check-flow check-early
 	@echo "check: 5 passed, 0 failed"
@@ -48,7 +48,7 @@ check-function:
 	$(SIGNOFF) run signoff/msm_engine.toml --only $(SIGNOFF_FUNC) -j $(THREADS) \
 	  --out $(SIGNOFF_OUT)/msm_engine.function
 
-check-flow: slice-check engine-place
+check-flow: slice-check engine-check
 	$(PYTHON) scripts/flow_gate.py msm_slice $(SLICE_PLACE)/summary.rpt
 	$(PYTHON) scripts/flow_gate.py msm_engine $(ENGINE)/place/summary.rpt
 
@@ -158,6 +158,67 @@ slice-picture: slice-place
 	  openroad -exit -gui -no_splash flow/msm_slice/picture.tcl > $(SLICE_PLACE)/picture.log 2>&1
 
 # =====================================================================
+# Slice clock tree and routing (ORFS)
+# =====================================================================
+SLICE_CTS   := $(SLICE)/cts
+SLICE_GRT   := $(SLICE)/grt
+SLICE_ROUTE := $(SLICE)/route
+SLICE_LOGS  := $(SLICE_ORFS)/logs/asap7/msm_slice/base
+
+.PHONY: slice-cts slice-grt slice-route slice-report
+
+# $(call slice_report,OUT_DIR,DB,SDC,PARASITICS)
+slice_report = mkdir -p $(1) && \
+  REPORT_DIR=$(1) STAGE_DB=$(SLICE_RESULTS)/$(2) STAGE_SDC=$(SLICE_RESULTS)/$(3) \
+  PARASITICS=$(4) LOG_DIR=$(SLICE_LOGS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+  $(PNR_RUN) flow/msm_slice/report_route.tcl > $(1).log 2>&1
+
+CTS_INPUTS = $(STAMPS)/place.sha flow/msm_slice/cts_pre.tcl \
+  flow/msm_slice/cts_post.tcl flow/msm_slice/report_route.tcl
+CTS_CMD = \
+  $(ORFS) do-cts && \
+  $(call slice_report,$(SLICE_CTS),4_cts.odb,4_cts.sdc,placement)
+
+slice-cts: slice-place
+	$(call stage,slice-cts,$(STAMPS)/cts.sha,$(CTS_INPUTS),$(SCAN_STITCH),$(CTS_CMD))
+	@cat $(SLICE_CTS)/summary.rpt
+
+GRT_INPUTS = $(STAMPS)/cts.sha flow/msm_slice/report_route.tcl
+GRT_CMD = \
+  $(ORFS) do-5_1_grt && \
+  $(call slice_report,$(SLICE_GRT),5_1_grt.odb,5_1_grt.sdc,global_routing)
+
+slice-grt: slice-cts
+	$(call stage,slice-grt,$(STAMPS)/grt.sha,$(GRT_INPUTS),$(SCAN_STITCH),$(GRT_CMD))
+	@cat $(SLICE_GRT)/summary.rpt
+
+# Detailed routing starts only from a global route without overflow
+# whose setup is within SLICE_ROUTE_WNS of met at the slow corner.
+SLICE_ROUTE_WNS ?= -25
+ROUTE_GATE = awk '$$1 == "overflow" { overflow = $$2 } \
+  $$1 == "setup" && $$2 == "WNS" && $$3 == "(slow)" { wns = $$4 } \
+  END { if (overflow != 0 || wns < $(SLICE_ROUTE_WNS)) { \
+          print "slice-route: global route has overflow " overflow " and setup WNS " wns " ps"; exit 1 } }' \
+  $(SLICE_GRT)/summary.rpt
+
+ROUTE_INPUTS = $(STAMPS)/grt.sha flow/msm_slice/report_route.tcl
+ROUTE_CMD = \
+  $(ROUTE_GATE) && \
+  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+  $(call slice_report,$(SLICE_ROUTE),5_route.odb,5_route.sdc,extracted)
+
+slice-route: slice-grt
+	$(call stage,slice-route,$(STAMPS)/route.sha,$(ROUTE_INPUTS),$(SCAN_STITCH) $(SLICE_ROUTE_WNS),$(ROUTE_CMD))
+	@cat $(SLICE_ROUTE)/summary.rpt
+
+# Summaries of the stages that have run, side by side
+slice-report:
+	@for dir in $(SLICE_PLACE) $(SLICE_CTS) $(SLICE_GRT) $(SLICE_ROUTE); do \
+	  if [ -f $$dir/summary.rpt ]; then echo "$$dir"; cat $$dir/summary.rpt; echo; fi; \
+	done
+
+# =====================================================================
 # Engine layout
 # =====================================================================
 include flow/msm_engine/engine.mk
@@ -170,3 +231,7 @@ readme-picture: engine-place
 	IMAGE_LEFS='$(ENGINE_LEFS)' IMAGE_DEF=$(ENGINE_PLACE)/msm_engine.def IMAGE_OUT=$(ENGINE_DIR) \
 	IMAGE_SMALL=doc/images/msm_engine_placed.png \
 	  openroad -exit -no_init $(ENGINE_SCRIPTS)/image.tcl > $(ENGINE_PLACE)/readme_image.log 2>&1
+
+engine-check: engine-place
+	$(PYTHON) flow/msm_engine/check_engine.py --def $(ENGINE)/place/msm_engine.def \
+	  --slice-lef $(SLICE_ABSTRACT)/msm_slice.lef --config flow/msm_engine/config.mk

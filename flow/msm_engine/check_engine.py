@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------
+# check_engine.py: hold the placed top to its floorplan
+# ---------------------------------------------------------------------
+"""Check the placed engine top against its floorplan targets: slice
+rows and orientation, channel widths, the spine, pin edges and the
+routing layer. Exit 1 on a failed check and 2 on input it can't read."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+MAX_CHANNEL_UM = 12.0
+SPINE_UM = (40.0, 60.0)
+CLOCK_CENTRE_UM = 2.0
+EDGE_PINS = [
+    (re.compile(r"^(s_axis_|m_axis_|rst_n$)"), "west"),
+    (re.compile(r"^(s_axil_|axil_rst_n$|irq$)"), "north"),
+    (re.compile(r"^(clk|axil_clk)$"), "south"),
+    (re.compile(r"^scan_"), "east"),
+]
+
+
+def read_def(text):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if units is None or die is None:
+        raise ValueError("no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    die_um = [int(value) / scale for value in die.groups()]
+
+    slices = {}
+    for match in re.finditer(r"^\s*- (u_slice\d) msm_slice \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)",
+                             text, re.M):
+        name, x, y, orient = match.groups()
+        slices[name] = (int(x) / scale, int(y) / scale, orient)
+
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if section is None:
+        raise ValueError("no PINS section")
+    for block in section.group(1).split("\n    - ")[1:]:
+        name = block.split()[0]
+        if "USE POWER" in block or "USE GROUND" in block:
+            continue
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", block)
+        pins[name] = None if place is None else (int(place.group(1)) / scale, int(place.group(2)) / scale)
+    return die_um, slices, pins
+
+
+def edge_of(point, die):
+    x, y = point
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+class Result:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, passed, what, detail=""):
+        print(f"{'pass' if passed else 'FAIL'}  {what}{': ' + detail if detail else ''}")
+        if not passed:
+            self.failed += 1
+
+
+def check(die, slices, pins, slice_size, max_layer):
+    result = Result()
+    width, height = slice_size
+
+    names = [f"u_slice{index}" for index in range(8)]
+    missing = [name for name in names if name not in slices]
+    result.check(not missing, "eight slices placed", ", ".join(missing))
+    if missing:
+        return result
+
+    # Rows and orientation
+    bottom = [slices[name] for name in names[:4]]
+    top = [slices[name] for name in names[4:]]
+    result.check(len({y for _, y, _ in bottom}) == 1 and len({y for _, y, _ in top}) == 1,
+                 "each row on one line")
+    result.check(all(orient == "FS" for _, _, orient in bottom), "bottom row mirrored (MX)",
+                 " ".join(orient for _, _, orient in bottom))
+    result.check(all(orient == "N" for _, _, orient in top), "top row upright",
+                 " ".join(orient for _, _, orient in top))
+    for row, label in ((bottom, "bottom"), (top, "top")):
+        xs = [x for x, _, _ in row]
+        result.check(xs == sorted(xs), f"{label} row west to east")
+        gaps = [round(b - a - width, 3) for a, b in zip(xs, xs[1:])]
+        result.check(all(0 < gap <= MAX_CHANNEL_UM for gap in gaps),
+                     f"{label} row channels at most {MAX_CHANNEL_UM} um", " ".join(f"{gap}" for gap in gaps))
+
+    # Spine
+    spine = top[0][1] - (bottom[0][1] + height)
+    result.check(SPINE_UM[0] <= spine <= SPINE_UM[1], "spine height", f"{spine:.2f} um")
+
+    # Pin edges
+    for name, point in sorted(pins.items()):
+        if point is None:
+            result.check(False, f"pin {name} placed")
+            continue
+        for pattern, edge in EDGE_PINS:
+            if pattern.search(name):
+                found = edge_of(point, die)
+                if found != edge:
+                    result.check(False, f"pin {name} on the {edge} edge", found)
+                break
+    result.check(True, "pin edges checked", f"{len(pins)} signal pins")
+    if pins.get("clk") is not None:
+        centre = (die[0] + die[2]) / 2
+        offset = abs(pins["clk"][0] - centre)
+        result.check(offset <= CLOCK_CENTRE_UM, "clk at the centre of the south edge", f"{offset:.3f} um off")
+    else:
+        result.check(False, "clk pin placed")
+
+    # Routing layer
+    result.check(max_layer == "M7", "top routing up to M7", f"MAX_ROUTING_LAYER = {max_layer}")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", type=Path, required=True)
+    parser.add_argument("--slice-lef", type=Path, required=True)
+    parser.add_argument("--config", type=Path, required=True)
+    args = parser.parse_args()
+
+    try:
+        die, slices, pins = read_def(args.def_path.read_text())
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", args.slice_lef.read_text())
+        layer = re.search(r"^export MAX_ROUTING_LAYER\s*=\s*(\S+)", args.config.read_text(), re.M)
+        if size is None or layer is None:
+            raise ValueError("no slice SIZE or MAX_ROUTING_LAYER")
+    except (OSError, ValueError) as error:
+        print(f"FAIL  input: {error}")
+        return 2
+
+    result = check(die, slices, pins, (float(size.group(1)), float(size.group(2))), layer.group(1))
+    print("all checks passed" if not result.failed else f"{result.failed} checks failed")
+    return 1 if result.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

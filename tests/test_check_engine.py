@@ -1,0 +1,58 @@
+# ---------------------------------------------------------------------
+# test_check_engine.py: the top's floorplan check fails on bad layouts
+# ---------------------------------------------------------------------
+
+import importlib.util
+from pathlib import Path
+
+SPEC = importlib.util.spec_from_file_location(
+    "check_engine", Path(__file__).resolve().parents[1] / "flow" / "msm_engine" / "check_engine.py")
+check_engine = importlib.util.module_from_spec(SPEC)
+SPEC.loader.exec_module(check_engine)
+
+SLICE = (136.458, 152.28)
+
+
+def layout(orient_bottom="FS", pitch=146502, s_axis_x=42, clk_x=293008):
+    lines = ["UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 586008 354780 ) ;", "COMPONENTS 8 ;"]
+    for index in range(8):
+        x = 5022 + (index % 4) * pitch
+        y = 0 if index < 4 else 202500
+        orient = orient_bottom if index < 4 else "N"
+        lines.append(f"    - u_slice{index} msm_slice + FIXED ( {x} {y} ) {orient} ;")
+    lines += [
+        "END COMPONENTS",
+        "PINS 2 ;",
+        "    - clk + NET clk + DIRECTION INPUT + USE SIGNAL",
+        f"      + PORT + LAYER M7 ( -16 -35 ) ( 16 35 ) + FIXED ( {clk_x} 35 ) N ;",
+        "    - s_axis_tvalid + NET s_axis_tvalid + DIRECTION INPUT + USE SIGNAL",
+        f"      + PORT + LAYER M4 ( -42 -12 ) ( 42 12 ) + PLACED ( {s_axis_x} 180876 ) N ;",
+        "END PINS",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def failures(text, layer="M7"):
+    die, slices, pins = check_engine.read_def(text)
+    return check_engine.check(die, slices, pins, SLICE, layer).failed
+
+
+def test_good_layout_passes():
+    assert failures(layout()) == 0
+
+
+def test_unmirrored_bottom_row_fails():
+    assert failures(layout(orient_bottom="N")) > 0
+
+
+def test_wide_channel_fails():
+    assert failures(layout(pitch=151502)) > 0
+
+
+def test_stream_pin_off_the_west_edge_fails():
+    assert failures(layout(s_axis_x=585966)) > 0
+
+
+def test_clock_off_centre_and_wrong_layer_fail():
+    assert failures(layout(clk_x=250000)) > 0
+    assert failures(layout(), layer="M8") > 0

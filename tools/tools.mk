@@ -32,6 +32,10 @@ synth_run = TMPDIR=/tmp \
 PNR_EXE       := $(shell command -v laypnr)
 PNR_RUN       := $(PNR_EXE) -exit -no_splash -threads $(THREADS)
 
+# The tree builder spends skew on timing unless it is bounded, so the
+# slice's tree gets a bound under its 60 ps skew limit.
+PNR_CTS_ARGS  ?= -max_skew 50
+
 # =====================================================================
 # Simulation (poppy) and equivalence (eqcheck)
 # =====================================================================

@@ -160,32 +160,33 @@ slice-picture: slice-place
 # =====================================================================
 # Slice clock tree and routing (ORFS)
 # =====================================================================
-SLICE_CTS   := $(SLICE)/cts
-SLICE_GRT   := $(SLICE)/grt
-SLICE_ROUTE := $(SLICE)/route
-SLICE_LOGS  := $(SLICE_ORFS)/logs/asap7/msm_slice/base
+SLICE_CTS          := $(SLICE)/cts
+SLICE_GRT          := $(SLICE)/grt
+SLICE_ROUTE        := $(SLICE)/route
+SLICE_ORFS_REPORTS := $(SLICE_ORFS)/reports/asap7/msm_slice/base
 
 .PHONY: slice-cts slice-grt slice-route slice-report
 
 # $(call slice_report,OUT_DIR,DB,SDC,PARASITICS)
 slice_report = mkdir -p $(1) && \
   REPORT_DIR=$(1) STAGE_DB=$(SLICE_RESULTS)/$(2) STAGE_SDC=$(SLICE_RESULTS)/$(3) \
-  PARASITICS=$(4) LOG_DIR=$(SLICE_LOGS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  PARASITICS=$(4) ORFS_REPORTS=$(SLICE_ORFS_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
   $(PNR_RUN) flow/msm_slice/report_route.tcl > $(1).log 2>&1
 
 CTS_INPUTS = $(STAMPS)/place.sha flow/msm_slice/cts_pre.tcl \
   flow/msm_slice/cts_post.tcl flow/msm_slice/report_route.tcl
 CTS_CMD = \
-  $(ORFS) do-cts && \
+  $(ORFS) CTS_TOOL_ARGS='$(PNR_CTS_ARGS)' do-cts && \
   $(call slice_report,$(SLICE_CTS),4_cts.odb,4_cts.sdc,placement)
 
 slice-cts: slice-place
-	$(call stage,slice-cts,$(STAMPS)/cts.sha,$(CTS_INPUTS),$(SCAN_STITCH),$(CTS_CMD))
+	$(call stage,slice-cts,$(STAMPS)/cts.sha,$(CTS_INPUTS),$(SCAN_STITCH) $(PNR_CTS_ARGS),$(CTS_CMD))
 	@cat $(SLICE_CTS)/summary.rpt
 
-GRT_INPUTS = $(STAMPS)/cts.sha flow/msm_slice/report_route.tcl
+GRT_INPUTS = $(STAMPS)/cts.sha flow/msm_slice/grt_pre.tcl flow/msm_slice/report_route.tcl
 GRT_CMD = \
+  rm -f $(SLICE_ORFS_REPORTS)/congestion*.rpt && \
   $(ORFS) do-5_1_grt && \
   $(call slice_report,$(SLICE_GRT),5_1_grt.odb,5_1_grt.sdc,global_routing)
 
@@ -205,6 +206,7 @@ ROUTE_GATE = awk '$$1 == "overflow" { overflow = $$2 } \
 ROUTE_INPUTS = $(STAMPS)/grt.sha flow/msm_slice/report_route.tcl
 ROUTE_CMD = \
   $(ROUTE_GATE) && \
+  rm -f $(SLICE_ORFS_REPORTS)/5_route_drc.rpt && \
   $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
   $(call slice_report,$(SLICE_ROUTE),5_route.odb,5_route.sdc,extracted)
 
@@ -212,7 +214,7 @@ slice-route: slice-grt
 	$(call stage,slice-route,$(STAMPS)/route.sha,$(ROUTE_INPUTS),$(SCAN_STITCH) $(SLICE_ROUTE_WNS),$(ROUTE_CMD))
 	@cat $(SLICE_ROUTE)/summary.rpt
 
-# Summaries of the stages that have run, side by side
+# Summaries of the stages that have run
 slice-report:
 	@for dir in $(SLICE_PLACE) $(SLICE_CTS) $(SLICE_GRT) $(SLICE_ROUTE); do \
 	  if [ -f $$dir/summary.rpt ]; then echo "$$dir"; cat $$dir/summary.rpt; echo; fi; \

@@ -70,3 +70,13 @@ of each run is the file of the same number in this folder.
      - n/a
      - n/a
      - engine 26 of 30, slice 27 of 30 caught
+   * - 006
+     - see record
+     - msm_slice
+     - detailed route
+     - +12.3
+     - 0.0
+     - -20.6 (96 xbar_in paths)
+     - 0
+     - 8 (M4 at SRAM joints)
+     - hold buffers 6.9% of cell area

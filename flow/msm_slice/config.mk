@@ -52,3 +52,24 @@ ifeq ($(SCAN_STITCH),1)
 export POST_GLOBAL_PLACE_TCL    = $(PROJECT_ROOT)/flow/msm_slice/scan_stitch.tcl
 endif
 
+# =====================================================================
+# Clock tree
+# =====================================================================
+# Options of the router's own for the tree, such as its skew bound,
+# are kept in tools/tools.mk (PNR_CTS_ARGS) and given as CTS_TOOL_ARGS.
+# Timing is repaired in cts_post.tcl once the port budgets follow the
+# tree.
+export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL              = $(PROJECT_ROOT)/flow/msm_slice/cts_pre.tcl
+export POST_CTS_TCL             = $(PROJECT_ROOT)/flow/msm_slice/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING   = 1
+export SLICE_SDC                = $(PROJECT_ROOT)/constraints/msm_slice.sdc
+
+# Both corners are repaired. Hold keeps 5 ps for the top's flat timing.
+export HOLD_SLACK_MARGIN        = 5
+
+# =====================================================================
+# Routing
+# =====================================================================
+export PRE_GLOBAL_ROUTE_TCL     = $(PROJECT_ROOT)/flow/msm_slice/grt_pre.tcl
+export SKIP_REPORT_METRICS      = 1

@@ -7,9 +7,8 @@ Run 006: clock tree and routing of the slice
 =================================================================
 
 The placed slice of run 003 was taken through the clock tree, global
-routing and detailed routing with ``make slice-route``, the tree's
-skew bound of 50 ps being given on the command line as PNR_CTS_ARGS
-(see tools/). The stages are content-hashed like the
+routing and detailed routing with ``make slice-route``, with the
+tree's skew bound of 50 ps set in the tools' make include. The stages are content-hashed like the
 earlier ones (``slice-cts``, ``slice-grt``, ``slice-route``), and
 ``make slice-report`` prints the summary of each. Detailed routing
 starts only from a global route without overflow whose setup WNS at

@@ -131,7 +131,7 @@ The findings and their fixes are listed in the following table.
      - lesser
      - The share is held at each level and SRAM hold is budgeted first.
      - hold-buffer share script at each level
-     - not built yet
+     - slice 6.9% at routing with 96 hold misses left (run 006); top not built yet
    * - 15
      - axil_clk on the north edge needed about 450 ps of padding to meet
        clk's arrival.
@@ -146,7 +146,7 @@ The findings and their fixes are listed in the following table.
      - Insertion is measured as propagated latency without derates,
        budget 250 + 360 ps with 30 ps kept.
      - insertion and skew script
-     - not built yet
+     - slice alone 276 to 316 ps from its tap at routing (run 006); H-tree not built yet
    * - 17
      - Top registers hung at the root share no clock path with the slice
        trees, about 48 ps of OCV on hold.

@@ -60,3 +60,10 @@ work. The drop figure counts the top's own cells at default activity
 and leaves out the slices' current, so it is no sign-off figure. The
 flow's full KLayout deck on the power grid did not finish in 47
 minutes and was stopped.
+
+The router's placement repair, which times clock-gate enables against
+the tree still to come, ended with one miss that the report above does
+not show: the enable of the level store's clock gate
+(``u_level_store.u_gate.u_icg/ENA``) at -73.3 ps. The slice's repair
+left its ring-register gate enable at -8.2 ps in the same way. Both are
+to be judged again once the trees are built.

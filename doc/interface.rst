@@ -179,22 +179,29 @@ during a load or a run change nothing in progress.
 3.2 Transactions
 ----------------
 
-The slave accepts a write when both the address and the data are
-valid, and asserts awready and wready together in that cycle. Its
-response follows in the next cycle and is held until bready. No new
-write is accepted while a response waits. A read is accepted when
-arvalid is high and no read data waits; rdata and rresp follow in the
-next cycle and are held until rready.
+Every output of the slave comes from a register, so no ready depends
+on a valid in the same cycle. awready and wready are high while the
+slave holds no address or data of its own channel and no write
+response waits. The address and the data may arrive in either order or
+together. The write takes effect at the first edge after both have been
+taken, and its response is valid from that edge until bready. arready
+is high while no read data waits. A read is taken when arvalid and
+arready are high, and rdata and rresp are valid from the next cycle
+until rready.
 
 An address that no register uses is answered SLVERR. Its write has no
 effect and its read returns 0.
 
 A reset of the axil_clk domain drops a write response or read data
-that waits, and no response to that request follows.
+that waits, and an address or data that waits for its other half. No
+response to such a request follows, and the master must withdraw the
+other half of such a write, since after the release it would be joined
+to the next write.
 
-A read and a write accepted in the same cycle are independent. When
-both name the same register, the read returns the value before the
-write. When a write of 1 to a sticky bit and the event that sets it
+A write is accepted at the edge where it takes effect, and a read at
+the edge where arvalid and arready are high. A read and a write
+accepted at the same edge are independent. When both name the same
+register, the read returns the value before the write. When a write of 1 to a sticky bit and the event that sets it
 fall in the same cycle, the bit is set.
 
 4 Streams
@@ -254,7 +261,7 @@ The charge grid stays valid after a level, so START may be written
 again with new coefficients and no new load. Its sizes are still those
 of the load.
 
-At size 24 x 24 x 24 the time from the START write's handshake to the
+At size 24 x 24 x 24 the time from the START write's acceptance to the
 first potential beat is at most 3,200 clk cycles a term.
 
 5.2 Refused requests
@@ -266,8 +273,8 @@ While rst_n is low, a START has no effect and sets nothing. Between the
 release of rst_n and READY, a START never begins a level, and whether
 it sets START_ERR is not specified.
 
-START takes effect in the clk domain a few cycles after its write
-handshake. A charge beat accepted in between begins a new load, so
+START takes effect in the clk domain a few cycles after its write is
+accepted. A charge beat accepted in between begins a new load, so
 CHARGE_VALID falls and the START is refused with START_ERR.
 
 5.3 Requests that meet
@@ -311,8 +318,10 @@ transfer while the logic behind it is in reset. From the first clk
 edge that samples rst_n low, s_axis_tready stays low until READY
 rises, and m_axis_tvalid stays low until the next unload. A beat
 transferred at that first edge belongs to the abandoned load or
-unload. While axil_rst_n is low awready, wready, arready, bvalid and
-rvalid are low.
+unload. From the first axil_clk edge that samples axil_rst_n low,
+awready, wready, arready, bvalid and rvalid are low until the first
+edge that samples it high. A request taken at the first edge belongs
+to the reset and is dropped.
 
 6.1 rst_n alone
 ---------------
@@ -335,8 +344,8 @@ completes with the configuration it latched. A level that completes
 after axil_rst_n is released sets DONE as usual. One that completes
 while axil_rst_n is low leaves DONE clear. For a level whose last beat
 comes 1 to 4 clk cycles before the release, DONE may or may not be
-set. A START whose write
-handshake completed before axil_rst_n is asserted takes effect.
+set. A START whose write took effect at an edge before the first
+edge that samples axil_rst_n low takes effect.
 
 6.3 Both together
 -----------------

@@ -94,22 +94,74 @@ module msm_axil_regs (
 
   // Handshakes --------------------------------------------------------
 
-  logic write_open;
+  // Every output comes from a register, since the port budgets leave no
+  // time for a path from an input port to an output port. The readies
+  // are raised while a channel is free, address and data are held until
+  // both have arrived, and the write takes effect at the next edge.
+  logic        aw_ready_q;
+  logic        w_ready_q;
+  logic        ar_ready_q;
+  logic        aw_held_q;
+  logic        w_held_q;
+  logic [9:0]  addr_q;
+  logic [20:0] data_q;
+  logic [2:0]  strb_q;
+
+  logic aw_fire;
+  logic w_fire;
+  logic b_fire;
+  logic ar_fire;
+  logic r_fire;
   logic write_accept;
-  logic read_accept;
+  logic aw_held_next;
+  logic w_held_next;
+  logic bvalid_next;
+  logic rvalid_next;
 
-  // axil_rst_n gates the ports directly. Inside, the reset branches
-  // override anything accepted in the cycle it is sampled low.
-  assign write_open   = ~bvalid_q;
-  assign write_accept = s_axil_awvalid & s_axil_wvalid & write_open;
-  assign read_accept  = s_axil_arvalid & ~rvalid_q;
+  assign aw_fire      = s_axil_awvalid & aw_ready_q;
+  assign w_fire       = s_axil_wvalid & w_ready_q;
+  assign b_fire       = bvalid_q & s_axil_bready;
+  assign ar_fire      = s_axil_arvalid & ar_ready_q;
+  assign r_fire       = rvalid_q & s_axil_rready;
+  assign write_accept = aw_held_q & w_held_q;
 
-  assign s_axil_awready = write_accept & axil_rst_n;
-  assign s_axil_wready  = write_accept & axil_rst_n;
-  assign s_axil_arready = axil_rst_n & ~rvalid_q;
-  assign s_axil_bvalid  = bvalid_q & axil_rst_n;
+  assign aw_held_next = (aw_held_q | aw_fire) & ~write_accept;
+  assign w_held_next  = (w_held_q | w_fire) & ~write_accept;
+  assign bvalid_next  = write_accept | (bvalid_q & ~b_fire);
+  assign rvalid_next  = ar_fire | (rvalid_q & ~r_fire);
+
+  always_ff @(posedge axil_clk) begin
+    if (!axil_rst_n) begin
+      aw_ready_q <= 1'b0;
+      w_ready_q  <= 1'b0;
+      ar_ready_q <= 1'b0;
+      aw_held_q  <= 1'b0;
+      w_held_q   <= 1'b0;
+    end else begin
+      aw_ready_q <= ~aw_held_next & ~bvalid_next;
+      w_ready_q  <= ~w_held_next & ~bvalid_next;
+      ar_ready_q <= ~rvalid_next;
+      aw_held_q  <= aw_held_next;
+      w_held_q   <= w_held_next;
+    end
+  end
+
+  always_ff @(posedge axil_clk) begin
+    if (aw_fire) begin
+      addr_q <= s_axil_awaddr[11:2];
+    end
+    if (w_fire) begin
+      data_q <= s_axil_wdata[20:0];
+      strb_q <= s_axil_wstrb[2:0];
+    end
+  end
+
+  assign s_axil_awready = aw_ready_q;
+  assign s_axil_wready  = w_ready_q;
+  assign s_axil_arready = ar_ready_q;
+  assign s_axil_bvalid  = bvalid_q;
   assign s_axil_bresp   = bresp_q;
-  assign s_axil_rvalid  = rvalid_q & axil_rst_n;
+  assign s_axil_rvalid  = rvalid_q;
   assign s_axil_rresp   = rresp_q;
   assign s_axil_rdata   = rdata_q;
 
@@ -126,7 +178,7 @@ module msm_axil_regs (
   logic        terms_legal;
   logic        write_error;
 
-  assign write_word = s_axil_awaddr[11:2];
+  assign write_word = addr_q;
 
   always_comb begin
     write_coef_hit = 1'b0;
@@ -145,10 +197,10 @@ module msm_axil_regs (
                       | (write_word[9:2] == WORD_WEIGHT[9:2])
                       | write_coef_hit;
 
-  assign new_nx    = s_axil_wstrb[0] ? s_axil_wdata[4:0]   : nx_q;
-  assign new_ny    = s_axil_wstrb[1] ? s_axil_wdata[12:8]  : ny_q;
-  assign new_nz    = s_axil_wstrb[2] ? s_axil_wdata[20:16] : nz_q;
-  assign new_terms = s_axil_wstrb[0] ? s_axil_wdata[2:0]   : terms_q;
+  assign new_nx    = strb_q[0] ? data_q[4:0]   : nx_q;
+  assign new_ny    = strb_q[1] ? data_q[12:8]  : ny_q;
+  assign new_nz    = strb_q[2] ? data_q[20:16] : nz_q;
+  assign new_terms = strb_q[0] ? data_q[2:0]   : terms_q;
 
   assign grid_legal  = (new_nx >= SIZE_MIN) & (new_nx <= SIZE_MAX)
                      & (new_ny >= SIZE_MIN) & (new_ny <= SIZE_MAX)
@@ -165,11 +217,11 @@ module msm_axil_regs (
     if (!axil_rst_n) begin
       bvalid_q <= 1'b0;
       bresp_q  <= RESP_OKAY;
-    end else if (write_accept) begin
-      bvalid_q <= 1'b1;
-      bresp_q  <= write_error ? RESP_SLVERR : RESP_OKAY;
-    end else if (s_axil_bready) begin
-      bvalid_q <= 1'b0;
+    end else begin
+      bvalid_q <= bvalid_next;
+      if (write_accept) begin
+        bresp_q <= write_error ? RESP_SLVERR : RESP_OKAY;
+      end
     end
   end
 
@@ -179,9 +231,9 @@ module msm_axil_regs (
   logic write_status;
   logic write_irq_enable;
 
-  assign write_ctrl       = write_accept & (write_word == WORD_CTRL) & s_axil_wstrb[0];
-  assign write_status     = write_accept & (write_word == WORD_STATUS) & s_axil_wstrb[1];
-  assign write_irq_enable = write_accept & (write_word == WORD_IRQ_ENABLE) & s_axil_wstrb[0];
+  assign write_ctrl       = write_accept & (write_word == WORD_CTRL) & strb_q[0];
+  assign write_status     = write_accept & (write_word == WORD_STATUS) & strb_q[1];
+  assign write_irq_enable = write_accept & (write_word == WORD_IRQ_ENABLE) & strb_q[0];
 
   // A clear and an event in the same cycle leave the sticky bit set
   always_ff @(posedge axil_clk) begin
@@ -193,13 +245,13 @@ module msm_axil_regs (
       tlast_err_q  <= 1'b0;
       irq_q        <= 1'b0;
     end else begin
-      start_q     <= write_ctrl & s_axil_wdata[0];
-      done_q      <= (done_q & ~(write_status & s_axil_wdata[8])) | done_pulse;
-      start_err_q <= (start_err_q & ~(write_status & s_axil_wdata[9])) | start_err_pulse;
-      tlast_err_q <= (tlast_err_q & ~(write_status & s_axil_wdata[10])) | tlast_err_pulse;
+      start_q     <= write_ctrl & data_q[0];
+      done_q      <= (done_q & ~(write_status & data_q[8])) | done_pulse;
+      start_err_q <= (start_err_q & ~(write_status & data_q[9])) | start_err_pulse;
+      tlast_err_q <= (tlast_err_q & ~(write_status & data_q[10])) | tlast_err_pulse;
       irq_q       <= done_q & irq_enable_q;
       if (write_irq_enable) begin
-        irq_enable_q <= s_axil_wdata[0];
+        irq_enable_q <= data_q[0];
       end
     end
   end
@@ -225,14 +277,14 @@ module msm_axil_regs (
       end
       for (int t = 0; t < 4; t++) begin
         if (write_word == WORD_WEIGHT + 10'(t)) begin
-          if (s_axil_wstrb[0]) weight_q[t][7:0]  <= s_axil_wdata[7:0];
-          if (s_axil_wstrb[1]) weight_q[t][15:8] <= s_axil_wdata[15:8];
+          if (strb_q[0]) weight_q[t][7:0]  <= data_q[7:0];
+          if (strb_q[1]) weight_q[t][15:8] <= data_q[15:8];
         end
         for (int a = 0; a < 3; a++) begin
           for (int k = 0; k < 6; k++) begin
             if (write_word == coef_word(t, a, k)) begin
-              if (s_axil_wstrb[0]) coef_q[t][a][k][7:0]  <= s_axil_wdata[7:0];
-              if (s_axil_wstrb[1]) coef_q[t][a][k][11:8] <= s_axil_wdata[11:8];
+              if (strb_q[0]) coef_q[t][a][k][7:0]  <= data_q[7:0];
+              if (strb_q[1]) coef_q[t][a][k][11:8] <= data_q[11:8];
             end
           end
         end
@@ -283,12 +335,12 @@ module msm_axil_regs (
       rvalid_q <= 1'b0;
       rresp_q  <= RESP_OKAY;
       rdata_q  <= '0;
-    end else if (read_accept) begin
-      rvalid_q <= 1'b1;
-      rresp_q  <= read_mapped ? RESP_OKAY : RESP_SLVERR;
-      rdata_q  <= read_value;
-    end else if (s_axil_rready) begin
-      rvalid_q <= 1'b0;
+    end else begin
+      rvalid_q <= rvalid_next;
+      if (ar_fire) begin
+        rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+        rdata_q <= read_value;
+      end
     end
   end
 

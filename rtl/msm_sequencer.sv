@@ -77,7 +77,13 @@ module msm_sequencer (
   // A charge beat taken in the same cycle begins a new load, which
   // replaces the grid that START would use, so START is refused.
   assign accept       = (state == IDLE) & start_request & ready & charge_valid & ~beat_accept;
-  assign latch_config = accept;
+
+  // The level store latches on every START that meets the registered
+  // conditions, so that its clock gates' enable starts from registers
+  // and not from the charge stream's input port. A START refused for a
+  // beat in the same cycle only reloads the store, which nothing reads
+  // before the next accepted START loads it again.
+  assign latch_config = (state == IDLE) & start_request & ready & charge_valid;
   assign start_error  = start_request & ~accept;
   assign last_term    = (term == 2'(level_terms - 3'd1));
 

@@ -41,6 +41,19 @@ foreach box [setting SYNTH_BLACKBOXES] {
   lappend read_args -blackbox $box
 }
 read_rtl {*}$read_args $rtl_dir/$top.sv
+
+# =====================================================================
+# Equivalence reference
+# =====================================================================
+# With SYNTH_REFERENCE set, the run only writes the design as read, for
+# the equivalence check. The scan chains are stitched in layout, so
+# scan_out is left out here and in the copy of the netlist compared.
+if {[setting SYNTH_REFERENCE] ne ""} {
+  remove_ports scan_out
+  write_reference -findings $out_dir/$top.ref.findings $out_dir/$top.ref.v
+  exit 0
+}
+
 set_reset_inputs [setting SYNTH_RESETS]
 
 # Registers keep their names and polarity, so that the sign-off checks

@@ -81,7 +81,11 @@ set_load 5 [all_outputs]
 # straight to the destination port register, while the top's 2:1
 # multiplexer and spine register span up to three slice pitches in
 # two cycles. The slice keeps 150 ps of each cycle, so the top gets
-# 500 ps for its half of the distance.
+# 500 ps for its half of the distance. xbar_in leaves the spine
+# register through at least its clock-to-output (about 20 ps at the
+# fast corner) and two repeaters of the shortest route (about 20 ps),
+# so its minimum input delay is 40 ps. A minimum of 0 left no hold
+# and setup window for the port registers after the tree.
 #
 # Scan ports take the 300 ps that the engine gives its own, and in
 # shift mode every port has 1,000 ps of the 5,000 ps cycle.
@@ -93,9 +97,19 @@ set spine_inputs  [get_ports {rst_n slice_id* seq_n* seq_coef* seq_weight* seq_f
 set spine_outputs [get_ports {seq_ready seq_xy_done seq_z_done pot_valid pot_data*}]
 set scan_inputs   [get_ports {scan_en scan_in*}]
 
+# The crossbar's minimum holds in shift mode too, since scan flops time
+# their functional input at either value of scan_en.
+set plain_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match xbar_in* [get_full_name $port]]} {
+    lappend plain_inputs $port
+  }
+}
+
 if {$sdc_mode eq "shift"} {
   set_input_delay  {*}$outside -max 1000 [all_inputs -no_clocks]
-  set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
+  set_input_delay  {*}$outside -min 0    $plain_inputs
+  set_input_delay  {*}$outside -min 40   [get_ports xbar_in*]
   set_output_delay {*}$outside -max 1000 [all_outputs]
   set_output_delay {*}$outside -min 0    [all_outputs]
 } else {
@@ -105,7 +119,7 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$outside -min 0   $spine_outputs
 
   set_input_delay  {*}$outside -max 500 [get_ports xbar_in*]
-  set_input_delay  {*}$outside -min 0   [get_ports xbar_in*]
+  set_input_delay  {*}$outside -min 40  [get_ports xbar_in*]
   set_output_delay {*}$outside -max 500 [get_ports xbar_out*]
   set_output_delay {*}$outside -min 0   [get_ports xbar_out*]
 

@@ -49,6 +49,24 @@ SRAM_LEF     := $(LEF_DIR)/fakeram_256x64.lef
 # Synthesis also bars the SDFH cells, which it could take for enable
 # flops. Layout frees them again, so that the swapped flops can be
 # sized.
-BASE_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-SYNTH_DONT_USE  := $(BASE_DONT_USE) SDF*
-LAYOUT_DONT_USE := $(BASE_DONT_USE) SDFL*
+#
+# Layout also frees the HB delay cells (HB1xp67 to HB4xp67), which the
+# platform's *xp* pattern bars. Hold repair with buffers alone took
+# 7.3% of the slice's cell area, over the 7% allowed.
+FRACTIONAL      := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+                   N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+BASE_DONT_USE   := ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_DONT_USE  := $(BASE_DONT_USE) *x1p*_ASAP7* *xp*_ASAP7* SDF*
+LAYOUT_DONT_USE := $(BASE_DONT_USE) $(FRACTIONAL) SDFL*
+
+# =====================================================================
+# Simulation models
+# =====================================================================
+# The kit's behavioural models cover RVT alone, and its dff.v would
+# define the flops a second time, so it is left out. The project's own
+# clock gate and SRAM models replace the kit's modules of those names.
+SIM_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
+                     asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                     asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                     asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SIM_OWN_MODELS  := sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v

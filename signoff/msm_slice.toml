@@ -27,7 +27,7 @@ name = "fakeram_256x64"
 [[timing.port]]
 name      = "xbar_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.50]
+input_ns  = [0.04, 0.50]
 output_ns = [0.0, 0.50]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
@@ -37,6 +37,14 @@ name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.30]
 output_ns = [0.0, 0.30]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "xbar_*"
+modes     = ["shift"]
+input_ns  = [0.04, 1.0]
+output_ns = [0.0, 1.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
 
@@ -53,3 +61,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# =====================================================================
+# Layout
+# =====================================================================
+# The placed and routed slice as the flow leaves it (make slice-final).
+[files]
+synth = "build/msm_slice/synth/msm_slice.v"
+def   = "build/msm_slice/final/6_final.def"
+gds   = "build/msm_slice/final/6_final.gds"

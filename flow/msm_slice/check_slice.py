@@ -193,7 +193,7 @@ def check_macros(result, layout, plan, sizes):
 
     for bank, boxes in by_bank.items():
         boxes.sort(key=lambda box: box[1])
-        stacked = all(abs(boxes[i + 1][1] - boxes[i][3]) < 0.001
+        stacked = all(abs(boxes[i + 1][1] - boxes[i][3] - plan["sram_gap"]) < 0.001
                       for i in range(len(boxes) - 1))
         result.check(stacked and len(boxes) == 3,
                      f"column {bank} stands upright from the port edge")
@@ -395,16 +395,17 @@ def check_settings(result, settings, pdn_path):
                  "power grid pins on M7")
 
 
-def check_utilization(result, layout, sizes):
-    rows_area = sum((row[2] - row[0]) * 0.27 * row[3] for row in layout["rows"])
-    cell_area = 0.0
+def check_utilization(result, layout, sizes, plan):
+    x0, y0, x1, y1 = plan["core"]
+    core_area = (x1 - x0) * (y1 - y0)
+    area = 0.0
     for master, _, x, _, _ in layout["components"].values():
-        if master != SRAM_MASTER and master in sizes and x is not None:
-            cell_area += sizes[master][0] * sizes[master][1]
-    utilization = 100 * cell_area / rows_area if rows_area else 0.0
+        if master in sizes and x is not None:
+            area += sizes[master][0] * sizes[master][1]
+    utilization = 100 * area / core_area if core_area else 0.0
     within = abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
-    result.note(f"utilization {utilization:.1f} % of {rows_area:.0f} um2 of "
-                f"rows ({cell_area:.0f} um2 of cells); the target "
+    result.note(f"utilization {utilization:.1f} % ({area:.0f} um2 of cells and "
+                f"SRAMs over {core_area:.0f} um2 of core); the target "
                 f"{TARGET_UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f} % "
                 f"holds at routing, {'met' if within else 'not met'} here")
 
@@ -435,7 +436,7 @@ def main():
         check_scan(result, layout)
         check_chains(result, layout, CHAINS)
         check_settings(result, settings, args.pdn)
-        check_utilization(result, layout, sizes)
+        check_utilization(result, layout, sizes, plan)
     except Unreadable as error:
         print(f"check_slice.py: cannot check: {error}", file=sys.stderr)
         return 2

@@ -59,7 +59,14 @@ endif
 # are kept in tools/tools.mk (PNR_CTS_ARGS) and given as CTS_TOOL_ARGS.
 # Timing is repaired in cts_post.tcl once the port budgets follow the
 # tree.
-export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+# The HB delay cells are free for hold repair but kept out of the tree,
+# where one of them made a branch 60 ps late.
+export CTS_BUFFERS              = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+                                  BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+                                  BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+                                  BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
+                                  -buf_list "$(CTS_BUFFERS)" $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL              = $(PROJECT_ROOT)/flow/msm_slice/cts_pre.tcl
 export POST_CTS_TCL             = $(PROJECT_ROOT)/flow/msm_slice/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1

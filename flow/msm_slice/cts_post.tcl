@@ -1,82 +1,66 @@
 # ---------------------------------------------------------------------
-# cts_post.tcl: SRAMs onto the register tree, timing repair
+# cts_post.tcl: SRAM clock lines, timing repair
 # ---------------------------------------------------------------------
 
 set block [ord::get_db_block]
 
-# Net at the head of a tree branch
-# Walks up from a clock net through the buffers of the tree to the net
-# that the design itself drives (the clock port or a clock gate).
-proc clock_source_net {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    set inst [$driver getInst]
-    if {![string match {BUF*} [[$inst getMaster] getName]]} {
-      return $net
-    }
-    set net [[$inst findITerm A] getNet]
+# =====================================================================
+# SRAM clock lines
+# =====================================================================
+# The tree builder gives the SRAMs a macro tree of their own, which
+# clocks them well ahead of the flops. Each SRAM then gets a line of
+# buffers in front of its clock pin until it is clocked within half a
+# stage of the flops' mean arrival. Hanging the SRAMs on leaves of the
+# register tree instead left them up to 50 ps after the latest flop,
+# from the wire between the column edge and the nearest leaf.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+unset_timing_derate
+
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  set at [string first "(clk ^) r " $text]
+  if {$at < 0} {
+    error "cts_post: no rising clk arrival at [get_full_name $pin]"
   }
+  scan [string range $text [expr {$at + 10}] end] %f:%f early late
+  return $late
 }
 
-# Leaf buffers and their flops
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match {*DF*} [[$inst getMaster] getName]]} {
-    continue
+set flop_times {}
+set sram_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [$pin instance] is_macro]} {
+    lappend sram_pins $pin
+  } else {
+    lappend flop_times [clock_arrival $pin]
   }
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  lappend leaves [list $x $y [$driver getInst] [[clock_source_net $net] getName]]
 }
+set target [expr {[tcl::mathop::+ {*}$flop_times] / double([llength $flop_times])}]
 
-# SRAM leaf buffers
-# An SRAM clock pin loads a leaf net as much as 55 flops would. Each
-# SRAM gets a copy of the leaf buffer nearest to it, from the same
-# branch, driven by that buffer's input net, so it is clocked with the
-# flops around it.
+set line_cell BUFx4_ASAP7_75t_R
 set index 0
-foreach {name source} $::sram_clocks {
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y buffer leaf_source
-    if {$leaf_source ne $source} {
-      continue
-    }
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $buffer
-      set place [list $leaf_x $leaf_y]
-    }
+foreach pin $sram_pins {
+  set sram [$block findInst [get_full_name [$pin instance]]]
+  lassign [[$sram findITerm clk] getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set before [clock_arrival $pin]
+  set now $before
+  set step 0.0
+  set stages 0
+  while {$target - $now > $step / 2.0 && $stages < 20} {
+    incr stages
+    incr index
+    insert_buffer -buffer_cell $line_cell -load_pins $pin -location $location \
+      -buffer_name sram_clkbuf_$index -net_name sram_clknet_$index
+    set_dont_touch [get_cells sram_clkbuf_$index]
+    estimate_parasitics -placement
+    set later [clock_arrival $pin]
+    set step [expr {$later - $now}]
+    set now $later
   }
-  if {$best eq ""} {
-    error "cts_post: no leaf of $source near $name"
-  }
-
-  set copy [odb::dbInst_create $block [$best getMaster] sram_clkbuf_$index]
-  set net [odb::dbNet_create $block sram_clknet_$index]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect [[$best findITerm A] getNet]
-  [$copy findITerm Y] connect $net
-  $pin connect $net
-  $copy setLocation {*}$place
-  $copy setPlacementStatus PLACED
-  puts [format "cts_post: %s clk from a copy of %s (%.1f um)" $name [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
-  incr index
+  puts [format "cts_post: %s clk from %.1f to %.1f ps with %d stages (flops %.1f ps)" \
+    [$sram getName] $before $now $stages $target]
 }
 
 # Supplies of the new buffers

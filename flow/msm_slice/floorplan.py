@@ -26,8 +26,8 @@ M5_OFFSET = 0.012
 # ---------------------------------------------------------------------
 # Targets (um, shares)
 # ---------------------------------------------------------------------
-UTILIZATION = 0.62        # routed cell area over the rows' area
-GROWTH = 1.12 * 1.15      # scan flops, then tree, repair and taps
+UTILIZATION = 0.62        # routed cells and SRAMs over the core
+GROWTH = 1.22             # synthesized to routed cell area, as measured
 CORE_MARGIN = 1.08        # die edge to core, 20 sites and 4 rows
 HALO = 1.08               # rows kept away from the SRAMs
 PORT_BAND = 24.0          # rows below the SRAM columns
@@ -36,6 +36,8 @@ OUTER_SHARE = 0.2         # each outer channel's share of the free width
 MIN_CENTRE = 20.0
 SRAM_MASTER = "fakeram_256x64"
 SRAMS_PER_COLUMN = 3
+SRAM_GAP = 10 * M4_PITCH  # between stacked SRAMs, clear of the lowest pin
+PIN_BAND = 3.0            # soft keep-out beyond the halo at the SRAM pins
 
 # Columns west to east. Pins of the fakeram are on its west edge, so
 # the western columns are mirrored to face the slice centre.
@@ -54,9 +56,13 @@ PIN_SIZE_EAST = (0.192, 0.024)
 SCAN_PIN_PITCH = 1.008
 
 # Power straps: layer, width, spacing, pitch, offset
-STRAPS = [("M5", 0.120, 0.072, 5.40, 0.300),
+# M5 at 5.4 um and M7 at 10.8 um dropped 0.8% at the SRAM clock
+# buffers and 0.6% at the SRAMs, over the slice's 0.5%. Halving the M7
+# pitch alone left 0.56% at the SRAMs, whose supply bars meet only the
+# M5 straps. With both pitches halved the drop was 0.29%.
+STRAPS = [("M5", 0.120, 0.072, 2.70, 0.300),
           ("M6", 0.288, 0.096, 5.40, 0.513),
-          ("M7", 0.544, 0.160, 10.80, 2.700)]
+          ("M7", 0.544, 0.160, 5.40, 2.700)]
 
 
 def snap_up(value, grid):
@@ -108,7 +114,8 @@ def read_netlist(path, top):
 # ---------------------------------------------------------------------
 def derive(cell_area, sram_size):
     sram_width, sram_height = sram_size
-    column_height = SRAMS_PER_COLUMN * sram_height
+    column_height = (SRAMS_PER_COLUMN * sram_height
+                     + (SRAMS_PER_COLUMN - 1) * SRAM_GAP)
 
     core_height = snap_up(PORT_BAND + column_height, ROW_HEIGHT)
 
@@ -119,7 +126,8 @@ def derive(cell_area, sram_size):
     blocked = 2 * outer + 2 * inner
 
     routed_area = cell_area * GROWTH
-    core_width = (routed_area / UTILIZATION + blocked) / core_height
+    sram_area = len(COLUMNS) * SRAMS_PER_COLUMN * sram_width * sram_height
+    core_width = (routed_area + sram_area) / (UTILIZATION * core_height)
     min_channel = snap_up(MIN_ROW_PIECE + 2 * HALO, SITE_WIDTH)
     min_width = 4 * sram_width + 2 * min_channel + MIN_CENTRE
     core_width = snap_up(max(core_width, min_width), SITE_WIDTH)
@@ -151,11 +159,12 @@ def derive(cell_area, sram_size):
         "die": [0.0, 0.0, die_width, die_height],
         "core": [core_x0, core_y0, core_x1, core_y1],
         "rows_area": round(rows_area, 1),
-        "placed_utilization": round(cell_area / rows_area, 3),
-        "routed_utilization": round(routed_area / rows_area, 3),
+        "placed_utilization": round((cell_area + sram_area) / (core_width * core_height), 3),
+        "routed_utilization": round((routed_area + sram_area) / (core_width * core_height), 3),
         "channel": round(channel, 3),
         "centre": round(centre, 3),
         "halo": HALO,
+        "sram_gap": round(SRAM_GAP, 3),
         "port_band": round(column_y - core_y0, 3),
         "sram_size": [sram_width, sram_height],
         "columns": [
@@ -232,6 +241,10 @@ def write_macros(path, plan):
     lines = [BANNER.format(name=path.name, what="SRAM columns of the slice"),
              f"set sram_master {SRAM_MASTER}",
              f"set sram_height {plan['sram_size'][1]}",
+             f"set sram_gap {plan['sram_gap']}",
+             f"set sram_width {plan['sram_size'][0]}",
+             f"set halo {HALO}",
+             f"set pin_band {PIN_BAND}",
              "",
              "# Columns     bank  x          y          orientation"]
     lines.append("set columns {")
@@ -274,10 +287,49 @@ foreach column $columns {
     place_macro -macro_name $name -location [list $x $y] \\
       -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
-    set y [expr {$y + $sram_height}]
+    set y [expr {$y + $sram_height + $sram_gap}]
   }
 }
-""" % SRAMS_PER_COLUMN)
+
+# Routing keep-out in the gaps between stacked SRAMs
+# The gap keeps each SRAM's lowest pin clear of the obstruction of the
+# SRAM below it, but left open it let the router funnel wires across
+# the column there, which overflowed the channel beside it. The layers
+# under the SRAMs' own obstruction are closed in the gap, short of each
+# edge by a wire and its spacing.
+set sram_layers {M1 M2 M3 M4}
+set edge_clearance 0.12
+foreach column $columns {
+  lassign $column bank x y orientation
+  for {set index 1} {$index < %d} {incr index} {
+    set gap_bottom [expr {$y + $index * $sram_height + ($index - 1) * $sram_gap}]
+    set y0 [ord::microns_to_dbu [expr {$gap_bottom + $edge_clearance}]]
+    set y1 [ord::microns_to_dbu [expr {$gap_bottom + $sram_gap - $edge_clearance}]]
+    foreach layer $sram_layers {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [ord::microns_to_dbu $x] $y0 [ord::microns_to_dbu [expr {$x + $sram_width}]] $y1
+    }
+  }
+}
+
+# Soft keep-out along the pin edge of each column
+# Global placement crowded the pin edge of column wk1 until the router
+# overflowed and left a short there. The band stays free of the first
+# placement, and legalization and repair may still use it.
+foreach column $columns {
+  lassign $column bank x y orientation
+  if {$orientation eq "MY"} {
+    set x0 [expr {$x + $sram_width + $halo}]
+  } else {
+    set x0 [expr {$x - $halo - $pin_band}]
+  }
+  set x1 [expr {$x0 + $pin_band}]
+  set y1 [expr {$y + %d * $sram_height + %d * $sram_gap}]
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] \
+    [ord::microns_to_dbu $y] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  $blockage setSoft
+}
+""" % (SRAMS_PER_COLUMN, SRAMS_PER_COLUMN, SRAMS_PER_COLUMN, SRAMS_PER_COLUMN - 1))
     path.write_text("\n".join(lines))
 
 

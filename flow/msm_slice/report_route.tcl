@@ -168,6 +168,21 @@ if {$::env(PARASITICS) eq "extracted"} {
   set violations [regexp -all {violation type} [read $channel]]
   close $channel
   line "router DRC violations" $violations ""
+
+  # Signal nets with two or more pins and no wire
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  line "unrouted nets" $unrouted ""
 }
 close $summary
 

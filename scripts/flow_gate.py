@@ -2,10 +2,12 @@
 # ---------------------------------------------------------------------
 # flow_gate.py: pass or fail a placed level for CI
 # ---------------------------------------------------------------------
-"""Read a placement summary and fail on negative setup slack that
-signoff/pending does not list, on check_setup findings, on illegal
-placement and on unconnected supply pins. The fast corner's setup
-slack is judged where the summary gives it."""
+"""Read a stage summary and fail on what CI must not let pass.
+
+After placement: negative setup slack that signoff/pending does not
+list, check_setup findings, illegal placement and unconnected supply
+pins. After routing: negative setup or hold slack that signoff/pending
+does not list, router DRC violations and unrouted nets."""
 
 import argparse
 import re
@@ -29,6 +31,44 @@ def pending_keys(path):
             if line and not line.startswith("#"):
                 keys.add(line.split()[0])
     return keys
+
+
+ROUTE_FIGURES = {
+    "setup_slow": re.compile(r"^setup WNS \(slow\)\s+(-?[\d.]+) ps", re.M),
+    "setup_fast": re.compile(r"^setup WNS \(fast\)\s+(-?[\d.]+) ps", re.M),
+    "hold_slow": re.compile(r"^hold WNS \(slow\)\s+(-?[\d.]+) ps", re.M),
+    "hold_fast": re.compile(r"^hold WNS \(fast\)\s+(-?[\d.]+) ps", re.M),
+    "overflow": re.compile(r"^overflow\s+(\d+) tracks", re.M),
+    "drc": re.compile(r"^router DRC violations\s+(\d+)", re.M),
+    "unrouted": re.compile(r"^unrouted nets\s+(\d+)", re.M),
+}
+
+
+def judge_route(level, summary_text, pending):
+    failures = []
+    values = {}
+    for name, pattern in ROUTE_FIGURES.items():
+        match = pattern.search(summary_text)
+        if match is None:
+            failures.append(f"{name}: no figure in the summary")
+            continue
+        values[name] = float(match.group(1))
+
+    for check in ("setup", "hold"):
+        key = f"flow_{level}_route_{check}"
+        for corner in ("slow", "fast"):
+            name = f"{check}_{corner}"
+            if name in values and values[name] < 0 and key not in pending:
+                failures.append(f"{name}: {values[name]:.1f} ps, not listed in signoff/pending")
+    # Overflow is that of the last global route, which detailed routing
+    # may clear; it is printed, and the routed layout is judged by its
+    # DRC violations and unrouted nets.
+    for name, what in (("drc", "router DRC violations"),
+                       ("unrouted", "unrouted nets")):
+        key = f"flow_{level}_route_{name}"
+        if values.get(name, 0) > 0 and key not in pending:
+            failures.append(f"{what}: {values[name]:.0f}, not listed in signoff/pending")
+    return values, failures
 
 
 def judge(level, summary_text, pending):
@@ -62,18 +102,20 @@ def main():
     parser.add_argument("level")
     parser.add_argument("summary", type=Path)
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--stage", choices=("place", "route"), default="place")
     args = parser.parse_args()
 
     if not args.summary.exists():
         print(f"FAIL {args.level}: {args.summary} is missing")
         return 1
-    values, failures = judge(args.level, args.summary.read_text(), pending_keys(args.pending))
+    gate = judge_route if args.stage == "route" else judge
+    values, failures = gate(args.level, args.summary.read_text(), pending_keys(args.pending))
     for name, value in values.items():
         print(f"  {name:12s} {value:10.1f}")
     for failure in failures:
         print(f"FAIL {args.level}: {failure}")
     if not failures:
-        print(f"PASS {args.level} placement gate")
+        print(f"PASS {args.level} {args.stage} gate")
     return 1 if failures else 0
 
 

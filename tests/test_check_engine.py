@@ -56,3 +56,25 @@ def test_stream_pin_off_the_west_edge_fails():
 def test_clock_off_centre_and_wrong_layer_fail():
     assert failures(layout(clk_x=250000)) > 0
     assert failures(layout(), layer="M8") > 0
+
+
+def routed_def(layer_of_arm):
+    nets = []
+    for name in check_engine.HTREE_NETS:
+        layer = layer_of_arm if name == "htree_arm_west" else "M6"
+        nets.append(f"    - {name} ( a Y ) ( b A ) + USE CLOCK\n"
+                    f"      + ROUTED {layer} TAPER ( 1000 2000 ) ( 90000 * )\n"
+                    f"      NEW M7 ( 1000 2000 ) ( * 9000 ) ;")
+    return "NETS 11 ;\n" + "\n".join(nets) + "\nEND NETS\n"
+
+
+def test_htree_on_its_layers_passes():
+    result = check_engine.Result()
+    check_engine.check_htree(result, check_engine.htree_wires(routed_def("M6")))
+    assert result.failed == 0
+
+
+def test_htree_arm_on_another_layer_fails():
+    result = check_engine.Result()
+    check_engine.check_htree(result, check_engine.htree_wires(routed_def("M4")))
+    assert result.failed == 1

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------
-# test_flow_gate.py: the placement gate fails on bad summaries
+# test_flow_gate.py: the flow gates fail on bad summaries
 # ---------------------------------------------------------------------
 
 import importlib.util
@@ -41,3 +41,36 @@ def test_missing_figure_fails():
     text = CLEAN.replace("unconnected supply pins           0\n", "")
     _, failures = flow_gate.judge("msm_slice", text, set())
     assert any("no figure" in failure for failure in failures)
+
+
+ROUTED = """setup WNS (slow)                    13.0 ps
+setup WNS (fast)                    71.7 ps
+hold WNS (slow)                     14.4 ps
+hold WNS (fast)                      5.8 ps
+overflow                              0 tracks
+router DRC violations                 0
+unrouted nets                         0
+"""
+
+
+def test_clean_route_passes():
+    _, failures = flow_gate.judge_route("msm_slice", ROUTED, set())
+    assert failures == []
+
+
+def test_route_hold_and_drc_fail_unless_listed():
+    text = ROUTED.replace(" 5.8 ps", "-2.1 ps").replace(
+        "router DRC violations                 0", "router DRC violations                 4")
+    _, failures = flow_gate.judge_route("msm_slice", text, set())
+    assert any("hold_fast" in failure for failure in failures)
+    assert any("DRC" in failure for failure in failures)
+    listed = {"flow_msm_slice_route_hold", "flow_msm_slice_route_drc"}
+    _, failures = flow_gate.judge_route("msm_slice", text, listed)
+    assert failures == []
+
+
+def test_route_unrouted_net_fails():
+    text = ROUTED.replace("unrouted nets                         0",
+                          "unrouted nets                         1")
+    _, failures = flow_gate.judge_route("msm_slice", text, set())
+    assert any("unrouted" in failure for failure in failures)

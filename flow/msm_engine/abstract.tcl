@@ -13,11 +13,7 @@ foreach lib $::env(ABSTRACT_LIBS) {
 }
 read_db $::env(ABSTRACT_DB)
 
-# The SDC comes without set_driving_cell, which write_timing_model
-# would otherwise fold into every arc.
-read_sdc $::env(ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
+# Parasitics extracted from the routed slice, else estimated
 set block [ord::get_db_block]
 set placed 0
 foreach inst [$block getInsts] {
@@ -26,7 +22,20 @@ foreach inst [$block getInsts] {
     break
   }
 }
-if { $placed } {
+source $::env(PLATFORM_DIR)/setRC.tcl
+set routed [expr { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne "" }]
+if { $routed } {
+  read_spef $::env(ABSTRACT_SPEF)
+}
+
+# The SDC comes without set_driving_cell, which write_timing_model
+# would otherwise fold into every arc. Its port budgets count from the
+# tree's mean arrival, which it reads from the propagated clock.
+set ::clock_tree_built $routed
+read_sdc $::env(ABSTRACT_SDC)
+if { $routed } {
+  set_propagated_clock [all_clocks]
+} elseif { $placed } {
   estimate_parasitics -placement
 } else {
   utl::warn FLW 911 "Slice database has no placed cells; timing view without wire parasitics."

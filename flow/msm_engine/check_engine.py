@@ -4,7 +4,8 @@
 # ---------------------------------------------------------------------
 """Check the placed engine top against its floorplan targets: slice
 rows and orientation, channel widths, the spine, pin edges and the
-routing layer. Exit 1 on a failed check and 2 on input it can't read."""
+routing layer, and, given the routed DEF, the H-tree's layers. Exit 1
+on a failed check and 2 on input it can't read."""
 
 import argparse
 import re
@@ -14,6 +15,10 @@ from pathlib import Path
 MAX_CHANNEL_UM = 12.0
 SPINE_UM = (40.0, 60.0)
 CLOCK_CENTRE_UM = 2.0
+HTREE_NETS = (["htree_trunk", "htree_arm_west", "htree_arm_east"]
+              + [f"htree_branch_{index}" for index in range(4)]
+              + [f"htree_leaf_{index}" for index in range(4)])
+HTREE_LAYER_SHARE = 0.9
 EDGE_PINS = [
     (re.compile(r"^(s_axis_|m_axis_|rst_n$)"), "west"),
     (re.compile(r"^(s_axil_|axil_rst_n$|irq$)"), "north"),
@@ -119,11 +124,52 @@ def check(die, slices, pins, slice_size, max_layer):
     return result
 
 
+def htree_wires(text):
+    """Horizontal and vertical wire length of each H-tree net by layer."""
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if section is None:
+        raise ValueError("no NETS section in the routed DEF")
+    wires = {}
+    for block in section.group(1).split(";"):
+        name = re.match(r"\s*-\s+(\S+)", block)
+        if name is None or name.group(1) not in HTREE_NETS:
+            continue
+        lengths = {}
+        for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d)(?:\s+TAPER|\s+STYLE\s+\d+)*\s+"
+                                        r"((?:\(\s*[-\d*]+\s+[-\d*]+[^)]*\)\s*)+)",
+                                        block):
+            coords = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
+            x0 = y0 = None
+            for x, y in coords:
+                x = x0 if x == "*" else int(x)
+                y = y0 if y == "*" else int(y)
+                if x0 is not None:
+                    way = "h" if y == y0 else "v"
+                    lengths[(layer, way)] = lengths.get((layer, way), 0) + abs(x - x0) + abs(y - y0)
+                x0, y0 = x, y
+        wires[name.group(1)] = lengths
+    return wires
+
+
+def check_htree(result, wires):
+    missing = [name for name in HTREE_NETS if not wires.get(name)]
+    result.check(not missing, "H-tree nets routed", ", ".join(missing))
+    for name in HTREE_NETS:
+        lengths = wires.get(name, {})
+        total = sum(lengths.values())
+        kept = lengths.get(("M6", "h"), 0) + lengths.get(("M7", "v"), 0)
+        share = kept / total if total else 0.0
+        result.check(share >= HTREE_LAYER_SHARE,
+                     f"{name} horizontal on M6 and vertical on M7",
+                     f"{100 * share:.1f} % of its wire")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", type=Path, required=True)
     parser.add_argument("--slice-lef", type=Path, required=True)
     parser.add_argument("--config", type=Path, required=True)
+    parser.add_argument("--routed-def", type=Path)
     args = parser.parse_args()
 
     try:
@@ -137,6 +183,13 @@ def main():
         return 2
 
     result = check(die, slices, pins, (float(size.group(1)), float(size.group(2))), layer.group(1))
+    if args.routed_def:
+        try:
+            wires = htree_wires(args.routed_def.read_text())
+        except (OSError, ValueError) as error:
+            print(f"FAIL  input: {error}")
+            return 2
+        check_htree(result, wires)
     print("all checks passed" if not result.failed else f"{result.failed} checks failed")
     return 1 if result.failed else 0
 

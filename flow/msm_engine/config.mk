@@ -23,6 +23,7 @@ export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/msm_slice_sl
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/msm_slice_fast.lib
 export ADDITIONAL_LEFS     = $(SLICE_ABSTRACT)/msm_slice.lef
 export ADDITIONAL_LIBS     = $(SLICE_ABSTRACT)/msm_slice_slow.lib
+export ADDITIONAL_GDS      = $(SLICE_GDS)
 
 # =====================================================================
 # Floorplan
@@ -35,6 +36,7 @@ export IO_CONSTRAINTS      = $(PROJECT_ROOT)/flow/msm_engine/pins.tcl
 export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/msm_engine/tapcell.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/msm_engine/pdn.tcl
 export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/msm_engine/pdn_check.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/msm_engine/scan_swap.tcl
 
 # Halo of the slices, as the row halo of floorplan.py
 export MACRO_PLACE_HALO    = 1.08 1.08
@@ -62,7 +64,40 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT     = 100
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/msm_engine/place_repair.tcl
 
+# The top's chains are stitched once the cells have places, grouped by
+# clock gate so that few links cross between branches of the tree.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/msm_engine/scan_stitch.tcl
+
 # =====================================================================
 # Reports
 # =====================================================================
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/msm_engine/layer_rc.tcl
+
+# =====================================================================
+# Clock tree
+# =====================================================================
+# htree.tcl builds the clk H-tree to the slice taps and the axil_clk
+# trunk by hand, then hands the tree builder only the nets below them.
+# cts_post.tcl balances the top's registers to the slices' registers
+# and repairs timing once the port budgets follow the tree.
+export CTS_BUFFERS          = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+                              BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+                              BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+                              BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets \
+                              -buf_list "$(CTS_BUFFERS)" $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL          = $(PROJECT_ROOT)/flow/msm_engine/htree.tcl
+export POST_CTS_TCL         = $(PROJECT_ROOT)/flow/msm_engine/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ENGINE_SDC           = $(PROJECT_ROOT)/constraints/msm_engine.sdc
+export HOLD_SLACK_MARGIN    = 5
+
+# =====================================================================
+# Routing
+# =====================================================================
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/msm_engine/grt_pre.tcl
+
+# ECO on the routed database: the last setup and hold misses are
+# repaired on extracted parasitics with incremental routing.
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+export SKIP_REPORT_METRICS  = 1

@@ -19,22 +19,24 @@ ENGINE_SCRIPTS    := flow/msm_engine
 # =====================================================================
 # Slice abstract
 # =====================================================================
-# The views come from the placed slice when there is one, else from its
-# floorplan. Each corner's Liberty is written in a session of its own.
-SLICE_STAGES      ?= $(CURDIR)/build/msm_slice/orfs/results/asap7/msm_slice/base
-SLICE_ABSTRACT_DB ?= $(firstword $(wildcard $(SLICE_STAGES)/3_place.odb) \
-                       $(SLICE_STAGES)/2_floorplan.odb)
-SLICE_ABSTRACT_SDC = $(SLICE_ABSTRACT)/msm_slice.sdc
+# The views come from the routed slice and its extracted parasitics.
+# Each corner's Liberty is written in a session of its own, from
+# constraints without set_driving_cell and with propagated clocks.
+SLICE_STAGES       ?= $(CURDIR)/build/msm_slice/orfs/results/asap7/msm_slice/base
+SLICE_ABSTRACT_DB  ?= $(SLICE_STAGES)/6_final.odb
+SLICE_SPEF         ?= $(SLICE_STAGES)/6_final.spef
+SLICE_ABSTRACT_SDC  = $(SLICE_ABSTRACT)/msm_slice.sdc
 
 # $(call abstract_run,CORNER,LIBS,EXTRA_SETTINGS)
 abstract_run = \
   ABSTRACT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)' ABSTRACT_LIBS='$(2)' \
   ABSTRACT_DB=$(SLICE_ABSTRACT_DB) ABSTRACT_SDC=$(SLICE_ABSTRACT_SDC) \
   ABSTRACT_CORNER=$(1) ABSTRACT_LIB=$(SLICE_ABSTRACT)/msm_slice_$(1).lib \
+  ABSTRACT_SPEF=$(SLICE_SPEF) \
   PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
   $(PNR_RUN) $(ENGINE_SCRIPTS)/abstract.tcl > $(SLICE_ABSTRACT)/$(1).log 2>&1
 
-ENGINE_ABSTRACT_INPUTS = $(SLICE_ABSTRACT_DB) constraints/msm_slice.sdc \
+ENGINE_ABSTRACT_INPUTS = $(SLICE_ABSTRACT_DB) $(SLICE_SPEF) constraints/msm_slice.sdc \
   $(ENGINE_SCRIPTS)/abstract.tcl flow/platform.mk
 ENGINE_ABSTRACT_CMD = \
   mkdir -p $(SLICE_ABSTRACT) && \
@@ -44,7 +46,7 @@ ENGINE_ABSTRACT_CMD = \
   $(call abstract_run,typical,$(TYPICAL_LIBS)) && \
   echo $(SLICE_ABSTRACT_DB) > $(SLICE_ABSTRACT)/source.txt
 
-engine-abstract:
+engine-abstract: slice-final
 	$(call stage,engine-abstract,$(ENGINE_STAMPS)/abstract.sha,$(ENGINE_ABSTRACT_INPUTS), \
 	  $(SLICE_ABSTRACT_DB),$(ENGINE_ABSTRACT_CMD))
 	@echo "slice abstract from $$(cat $(SLICE_ABSTRACT)/source.txt)"
@@ -58,12 +60,15 @@ ENGINE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PROJECT_ROOT=$(CURDIR) ENGINE_NETLIST=$(ENGINE_NETLIST) \
   ENGINE_FLOORPLAN=$(ENGINE_FLOORPLAN) SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ABC_CLOCK_PERIOD_IN_PS=666.7
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ABC_CLOCK_PERIOD_IN_PS=666.7 \
+  CTS_TOOL_ARGS='$(PNR_CTS_ARGS)' HTREE_LAYERS_TCL=$(PNR_HTREE_HOOK) \
+  ROUTED_REPAIR_TCL=$(PNR_ROUTED_REPAIR_HOOK) \
+  SLICE_GDS=$(CURDIR)/build/msm_slice/final/6_final.gds
 
 ENGINE_FLOORPLAN_INPUTS = $(ENGINE_NETLIST) $(ENGINE_STAMPS)/abstract.sha \
   constraints/msm_engine.sdc flow/platform.mk \
   $(addprefix $(ENGINE_SCRIPTS)/,floorplan.py config.mk macros.tcl pins.tcl tapcell.tcl \
-    pdn.tcl pdn_check.tcl)
+    pdn.tcl pdn_check.tcl scan_swap.tcl)
 ENGINE_FLOORPLAN_CMD = \
   $(PYTHON) $(ENGINE_SCRIPTS)/floorplan.py --lef $(SLICE_ABSTRACT)/msm_slice.lef \
     --out $(ENGINE_FLOORPLAN) && \
@@ -78,7 +83,8 @@ engine-floorplan: engine-synth engine-abstract
 # that loads that corner alone, and pictures from the DEF
 ENGINE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SLICE_ABSTRACT)/msm_slice.lef
 ENGINE_PLACE_INPUTS = $(ENGINE_STAMPS)/floorplan.sha \
-  $(addprefix $(ENGINE_SCRIPTS)/,place_repair.tcl report.tcl layer_rc.tcl image.tcl) \
+  $(addprefix $(ENGINE_SCRIPTS)/,place_repair.tcl report.tcl layer_rc.tcl image.tcl \
+    scan_stitch.tcl) \
   flow/place_checks.tcl
 ENGINE_PLACE_CMD = \
   $(ENGINE_ORFS_MAKE) do-place && \
@@ -96,3 +102,84 @@ engine-place: engine-floorplan
 	@mkdir -p $(ENGINE_PLACE)
 	$(call stage,engine-place,$(ENGINE_STAMPS)/place.sha,$(ENGINE_PLACE_INPUTS),,$(ENGINE_PLACE_CMD))
 	@cat $(ENGINE_PLACE)/summary.rpt
+
+# =====================================================================
+# Engine clock tree and routing (ORFS)
+# =====================================================================
+ENGINE_CTS          := $(ENGINE_DIR)/cts
+ENGINE_GRT          := $(ENGINE_DIR)/grt
+ENGINE_ROUTE        := $(ENGINE_DIR)/route
+ENGINE_FINAL        := $(ENGINE_DIR)/final
+ENGINE_ORFS_REPORTS := $(ENGINE_ORFS)/reports/asap7/msm_engine/base
+
+.PHONY: engine-cts engine-grt engine-route engine-final engine-report
+
+# $(call engine_report,OUT_DIR,DB,SDC,PARASITICS)
+engine_report = mkdir -p $(1) && \
+  REPORT_DIR=$(1) STAGE_DB=$(ENGINE_RESULTS)/$(2) STAGE_SDC=$(ENGINE_RESULTS)/$(3) \
+  PARASITICS=$(4) ORFS_REPORTS=$(ENGINE_ORFS_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SLOW_LIBS='$(SLOW_LIBS) $(SLICE_ABSTRACT)/msm_slice_slow.lib' \
+  FAST_LIBS='$(FAST_LIBS) $(SLICE_ABSTRACT)/msm_slice_fast.lib' \
+  $(PNR_RUN) $(ENGINE_SCRIPTS)/report_stage.tcl > $(1).log 2>&1
+
+# The top's registers are balanced to the slices' mean register
+# arrival, which the routed slice's report gives.
+SLICE_ROUTE_SUMMARY := build/msm_slice/route/summary.rpt
+ENGINE_CTS_INPUTS = $(ENGINE_STAMPS)/place.sha $(SLICE_ROUTE_SUMMARY) \
+  $(addprefix $(ENGINE_SCRIPTS)/,htree.tcl cts_post.tcl report_stage.tcl) $(PNR_HTREE_HOOK)
+ENGINE_CTS_CMD = \
+  latency=$$(awk '$$1 == "mean" && $$3 == "to" && $$4 == "flops" { print $$5 }' $(SLICE_ROUTE_SUMMARY)) && \
+  test -n "$$latency" && \
+  $(ENGINE_ORFS_MAKE) SLICE_CLOCK_LATENCY=$$latency do-cts && \
+  $(call engine_report,$(ENGINE_CTS),4_cts.odb,4_cts.sdc,placement)
+
+engine-cts: engine-place
+	$(call stage,engine-cts,$(ENGINE_STAMPS)/cts.sha,$(ENGINE_CTS_INPUTS),$(PNR_CTS_ARGS),$(ENGINE_CTS_CMD))
+	@cat $(ENGINE_CTS)/summary.rpt
+
+ENGINE_GRT_INPUTS = $(ENGINE_STAMPS)/cts.sha $(ENGINE_SCRIPTS)/grt_pre.tcl \
+  $(ENGINE_SCRIPTS)/report_stage.tcl
+ENGINE_GRT_CMD = \
+  rm -f $(ENGINE_ORFS_REPORTS)/congestion*.rpt && \
+  $(ENGINE_ORFS_MAKE) do-5_1_grt && \
+  $(call engine_report,$(ENGINE_GRT),5_1_grt.odb,5_1_grt.sdc,global_routing)
+
+engine-grt: engine-cts
+	$(call stage,engine-grt,$(ENGINE_STAMPS)/grt.sha,$(ENGINE_GRT_INPUTS),,$(ENGINE_GRT_CMD))
+	@cat $(ENGINE_GRT)/summary.rpt
+
+# Detailed routing starts only from a global route whose overflow and
+# setup WNS at the slow corner are within these bounds. The top routes
+# with the clock-gate enable misses that signoff/pending lists, and CI
+# then judges the routed figures against that list.
+ENGINE_ROUTE_WNS      ?= -200
+ENGINE_ROUTE_OVERFLOW ?= 10
+ENGINE_ROUTE_GATE = awk '$$1 == "overflow" { overflow = $$2 } \
+  $$1 == "setup" && $$2 == "WNS" && $$3 == "(slow)" { wns = $$4 } \
+  END { if (overflow > $(ENGINE_ROUTE_OVERFLOW) || wns < $(ENGINE_ROUTE_WNS)) { \
+          print "engine-route: global route has overflow " overflow " and setup WNS " wns " ps"; exit 1 } }' \
+  $(ENGINE_GRT)/summary.rpt
+
+ENGINE_ROUTE_INPUTS = $(ENGINE_STAMPS)/grt.sha $(ENGINE_SCRIPTS)/report_stage.tcl \
+  $(PNR_ROUTED_REPAIR_HOOK)
+ENGINE_ROUTE_CMD = \
+  $(ENGINE_ROUTE_GATE) && \
+  rm -f $(ENGINE_ORFS_REPORTS)/5_route_drc.rpt && \
+  $(ENGINE_ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+  $(call engine_report,$(ENGINE_ROUTE),5_route.odb,5_route.sdc,extracted)
+
+engine-route: engine-grt
+	$(call stage,engine-route,$(ENGINE_STAMPS)/route.sha,$(ENGINE_ROUTE_INPUTS),$(ENGINE_ROUTE_WNS) $(ENGINE_ROUTE_OVERFLOW),$(ENGINE_ROUTE_CMD))
+	@cat $(ENGINE_ROUTE)/summary.rpt
+
+# Fill, final report and the GDS merged with the slices' GDS
+ENGINE_FINAL_INPUTS = $(ENGINE_STAMPS)/route.sha build/msm_slice/final/6_final.gds
+ENGINE_FINAL_CMD = \
+  $(ENGINE_ORFS_MAKE) do-finish do-gds && \
+  mkdir -p $(ENGINE_FINAL) && \
+  cp $(ENGINE_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.v \
+    $(ENGINE_FINAL)/
+
+engine-final: engine-route slice-final
+	$(call stage,engine-final,$(ENGINE_STAMPS)/final.sha,$(ENGINE_FINAL_INPUTS),,$(ENGINE_FINAL_CMD))
+	@ls -l $(ENGINE_FINAL)

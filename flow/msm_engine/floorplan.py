@@ -17,6 +17,9 @@ SITE_WIDTH           = 0.054
 ROW_HEIGHT           = 0.270
 M7_TRACK_OFFSET      = 0.016
 M7_TRACK_PITCH       = 0.064
+M4_TRACK_OFFSET      = 0.012
+M45_TRACK_PITCH      = 0.048   # M4 and M5, the slice's pin layers
+CORE_GRID            = 0.432   # sites and M5 tracks both
 
 # ---------------------------------------------------------------------
 # Planned sizes (um)
@@ -55,22 +58,28 @@ def read_slice_size(lef_path, macro):
 
 
 def derive(slice_width, slice_height):
-    # Columns, west to east, on the site grid
-    pitch = snap_up(slice_width + CHANNEL_TARGET, SITE_WIDTH)
+    # Columns, west to east, on the M5 tracks, so that the slices'
+    # spine pins meet the top's tracks
+    pitch = snap_up(slice_width + CHANNEL_TARGET, M45_TRACK_PITCH)
     channel = round(pitch - slice_width, 3)
     if channel > CHANNEL_LIMIT:
         sys.exit(f"floorplan.py: channel {channel:.3f} um over the limit")
-    edge = round(snap_up(EDGE_STRIP, SITE_WIDTH), 3)
+    # The core starts on both grids, since the flow snaps it to sites
+    edge = round(snap_up(EDGE_STRIP, CORE_GRID), 3)
     column_x = [round(edge + column * pitch, 3) for column in range(4)]
-    core_right = round(column_x[3] + snap_up(slice_width, SITE_WIDTH), 3)
+    core_right = round(edge + snap_up(column_x[3] + slice_width - edge, SITE_WIDTH), 3)
     die_width = round(core_right + edge, 3)
     channels = [channel] * 3
 
-    # Bottom row, spine and top row, south to north
-    spine_bottom = round(snap_up(slice_height, ROW_HEIGHT), 3)
-    top_y = round(snap_up(slice_height + SPINE_TARGET, ROW_HEIGHT), 3)
+    # Bottom row, spine and top row, south to north. An upright slice's
+    # M4 pins meet the top's tracks when it stands on the track grid; a
+    # mirrored one when its top edge lies a track offset off the grid,
+    # so the bottom row is raised by at most one track.
+    bottom_y = round((2 * M4_TRACK_OFFSET - slice_height) % M45_TRACK_PITCH, 3)
+    spine_bottom = round(bottom_y + slice_height, 3)
+    top_y = round(snap_up(spine_bottom + SPINE_TARGET, M45_TRACK_PITCH), 3)
     spine_top = top_y
-    die_height = round(top_y + slice_height, 3)
+    die_height = round(snap_up(top_y + slice_height, ROW_HEIGHT), 3)
 
     # Slices 0 to 3 in the bottom row are mirrored about x, so that their
     # port edge, the south edge of the slice, faces the spine. Slices 4
@@ -79,7 +88,7 @@ def derive(slice_width, slice_height):
     for index in range(8):
         column = index % 4
         if index < 4:
-            slices.append((index, column_x[column], 0.0, "MX"))
+            slices.append((index, column_x[column], bottom_y, "MX"))
         else:
             slices.append((index, column_x[column], top_y, "R0"))
 

@@ -16,7 +16,8 @@ if { [dict size $slices] != 8 } {
   utl::error FLW 901 "Expected 8 instances of msm_slice, found [dict size $slices]."
 }
 
-# Place them on the site and row grid
+# Place them where floorplan.py puts them, with their pins on the top's
+# tracks
 foreach place $slice_places {
   lassign $place index x y orientation
   set name u_slice$index
@@ -45,7 +46,11 @@ foreach inst [dict values $slices] {
 # clk pin. Its blockage stops short of the end taps of the channel rows,
 # which a hard blockage over them would flag. The spine centre is kept
 # in tapcell.tcl, once its taps are known.
+# The channel's rows start and end on the site grid of the core.
 set tap_width [ord::dbu_to_microns [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]]
-set trunk_lo [expr { $middle_lo + $row_halo + $tap_width }]
-set trunk_hi [expr { $middle_hi - $row_halo - $tap_width }]
+set site_width 0.054
+set row_lo [expr { $core_left + ceil(($middle_lo + $row_halo - $core_left) / $site_width - 1e-6) * $site_width }]
+set row_hi [expr { $core_left + floor(($middle_hi - $row_halo - $core_left) / $site_width + 1e-6) * $site_width }]
+set trunk_lo [expr { $row_lo + $tap_width }]
+set trunk_hi [expr { $row_hi - $tap_width }]
 create_blockage -region [list $trunk_lo 0 $trunk_hi $spine_bottom]

@@ -46,7 +46,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slices
 # =====================================================================
 # The M8 straps of the core grid reach down to the slices' M7 supply
-# pins.
+# pins. The core grid's lower straps stop a row halo short of the
+# slices: ending 0.27 um from the top row's port edge, the M5 straps
+# left 103 spacing faults with the wires into the slices' M5 pins.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells msm_slice \
+  -halo [list $row_halo $row_halo $row_halo $row_halo] \
   -grid_over_boundary
 add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch 0.078

@@ -19,7 +19,8 @@ set_io_pin_constraint -pin_names [get_ports {s_axil_* axil_rst_n irq}] \
   -region top:[expr { $middle_lo + $margin }]-[expr { $middle_hi - $margin }]
 
 # Scan on the east edge
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {scan_*}] \
+  -region right:[expr { $spine_bottom + $margin }]-[expr { $spine_top - $margin }]
 
 # Clocks at the centre of the south edge
 place_pin -pin_name clk -layer M7 -location [list $clk_x 0] -force_to_die_boundary

@@ -1,0 +1,169 @@
+# ---------------------------------------------------------------------
+# cts_post.tcl: top registers balanced to the slices, repair
+# ---------------------------------------------------------------------
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# =====================================================================
+# Arrivals
+# =====================================================================
+# Late arrival at the slow corner, read without derates, as the
+# insertion budgets are written.
+proc arrival {pin clock} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0} {
+    error "cts_post: no rising $clock arrival at [get_full_name $pin]"
+  }
+  scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late
+  return $late
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Head of a register's branch: the clock gate that it hangs on, or the
+# hand-built net above its tree
+proc branch_root {net} {
+  while {![string match htree_* [$net getName]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+
+unset_timing_derate
+
+# Taps and the slices' mean register arrival
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend taps [arrival [get_pins [$inst getName]/clk] clk]
+  }
+}
+set target [expr {[mean $taps] + $::env(SLICE_CLOCK_LATENCY)}]
+utl::info FLW 961 [format "Taps %.1f to %.1f ps, slice registers at %.1f ps" \
+  [tcl::mathfunc::min {*}$taps] [tcl::mathfunc::max {*}$taps] $target]
+
+# Register clock pins by branch
+set branches [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  dict lappend branches [branch_root $net] $pin
+}
+
+# =====================================================================
+# Delay lines
+# =====================================================================
+# Each branch of the top's registers gets a line of buffers until its
+# mean arrival is within half a stage of the slices' registers: an
+# ungated branch between its leaf buffer and its tree, a gated one in
+# front of its clock gate. A sample of each branch is read, since the
+# line moves every register of the branch alike.
+set line_cell BUFx2_ASAP7_75t_L
+set head_cell BUFx8_ASAP7_75t_L
+set sample_size 64
+foreach root [lsort [dict keys $branches]] {
+  if {$root eq ""} {
+    utl::error FLW 962 "Registers outside every branch of the H-tree."
+  }
+  set pins [dict get $branches $root]
+  set sample [lrange $pins 0 [expr {$sample_size - 1}]]
+  set clock [expr {$root eq "htree_axil" ? "axil_clk" : "clk"}]
+
+  # Where the line goes in, and where it stands
+  set gate [$block findInst $root]
+  if {$gate ne "NULL"} {
+    set anchor $gate
+    set head [get_pins [string map {[ \\[ ] \\]} $root]/CLK]
+  } else {
+    set net [$block findNet $root]
+    set driver [[$net getFirstOutput] getInst]
+    unset_dont_touch [get_cells [$driver getName]]
+    set anchor $driver
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set anchor [$iterm getInst]
+        break
+      }
+    }
+  }
+  lassign [$anchor getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+  set before [mean [lmap pin $sample {arrival $pin $clock}]]
+  set now $before
+  set stages 0
+  set step 0.0
+  while {$target - $now > $step / 2.0 && $stages < 40} {
+    incr stages
+    # Names of the line's cells and nets keep to letters, digits and
+    # underscores: an escaped bracket left in them broke the SPEF that
+    # sign-off wrote.
+    regsub -all {[^A-Za-z0-9_]+} $root _ stem
+    set name ${stem}_line_$stages
+    if {$gate ne "NULL"} {
+      insert_buffer -buffer_cell $line_cell -load_pins $head -location $location \
+        -buffer_name $name -net_name ${name}_net
+    } else {
+      # The first stage drives the branch's tree, as its leaf buffer did,
+      # and the later ones only the next stage. A small first stage put
+      # 100 ps into one step.
+      set cell [expr {$stages == 1 ? $head_cell : $line_cell}]
+      insert_buffer -net $root -buffer_cell $cell -location $location \
+        -buffer_name $name -net_name ${name}_net
+    }
+    set_dont_touch [get_cells $name]
+    estimate_parasitics -placement
+    set later [mean [lmap pin $sample {arrival $pin $clock}]]
+    set step [expr {$later - $now}]
+    set now $later
+  }
+  if {$gate eq "NULL"} {
+    set_dont_touch [get_cells [$driver getName]]
+  }
+  utl::info FLW 963 [format "%s: %d registers from %.1f to %.1f ps with %d stages" \
+    $root [llength $pins] $before $now $stages]
+}
+
+# Supplies of the new buffers
+global_connect
+detailed_placement
+
+# =====================================================================
+# Repair
+# =====================================================================
+# The constraints are read again, since the port budgets count from the
+# registers' mean arrival, which the lines have moved.
+read_sdc $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement

@@ -1,0 +1,198 @@
+# ---------------------------------------------------------------------
+# report_stage.tcl: engine timing, clock and routing figures
+# ---------------------------------------------------------------------
+set out $::env(REPORT_DIR)
+file mkdir $out
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+read_db $::env(STAGE_DB)
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+switch $::env(PARASITICS) {
+  placement {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  global_routing {
+    estimate_parasitics -global_routing
+  }
+  extracted {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $out/msm_engine.spef
+    read_spef -corner slow $out/msm_engine.spef
+    read_spef -corner fast $out/msm_engine.spef
+  }
+}
+
+# =====================================================================
+# Timing
+# =====================================================================
+set summary [open $out/summary.rpt w]
+proc line {label value unit} {
+  puts $::summary [format "%-30s %10s %s" $label $value $unit]
+}
+
+foreach corner {slow fast} {
+  line "setup WNS ($corner)" [format %.1f [sta::worst_slack -max -corner $corner]] ps
+  line "setup TNS ($corner)" [format %.1f [sta::total_negative_slack -max -corner $corner]] ps
+  line "hold WNS ($corner)" [format %.1f [sta::worst_slack -min -corner $corner]] ps
+  line "hold TNS ($corner)" [format %.1f [sta::total_negative_slack -min -corner $corner]] ps
+}
+
+report_checks -path_delay max -corner slow -group_path_count 20 \
+  -fields {slew cap fanout} -digits 1 > $out/setup_slow.rpt
+report_checks -path_delay max -corner slow -group_path_count 500 \
+  -format end -digits 1 > $out/setup_slow_ends.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 \
+  -fields {slew cap} -digits 1 > $out/hold_fast.rpt
+report_checks -path_delay min -corner fast -group_path_count 500 \
+  -format end -digits 1 > $out/hold_fast_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $out/electrical.rpt
+
+# =====================================================================
+# Clock arrivals
+# =====================================================================
+# Read at the slow corner without derates: the taps (slice clk pins)
+# and the top's own registers of each clock.
+unset_timing_derate
+proc arrival {pin clock} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0} {
+    return ""
+  }
+  scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late
+  return $late
+}
+proc spread {times} {
+  set sorted [lsort -real $times]
+  list [lindex $sorted 0] [lindex $sorted end] \
+    [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
+set block [ord::get_db_block]
+set taps {}
+set tap_file [open $out/taps.rpt w]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                [$block getInsts]] {
+  if {[[$inst getMaster] isBlock]} {
+    set time [arrival [get_pins [$inst getName]/clk] clk]
+    lappend taps $time
+    puts $tap_file [format "%-10s %8.1f ps" [$inst getName] $time]
+  }
+}
+close $tap_file
+lassign [spread $taps] low high mean
+line "tap arrival" [format "%.1f-%.1f" $low $high] ps
+line "tap spread" [format %.1f [expr {$high - $low}]] ps
+
+foreach clock {clk axil_clk} {
+  set times {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set time [arrival $pin $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  lassign [spread $times] low high mean
+  line "$clock registers" [llength $times] ""
+  line "$clock register arrival" [format "%.1f-%.1f" $low $high] ps
+  line "$clock register mean" [format %.1f $mean] ps
+}
+
+# =====================================================================
+# Cells
+# =====================================================================
+set flavours [dict create L 0 R 0 SL 0]
+set cell_area 0.0
+set hold_area 0.0
+set hold_buffers 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] \
+                * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+  set name [$inst getName]
+  if {[string match hold* $name]} {
+    incr hold_buffers
+    set hold_area [expr {$hold_area + $area}]
+  }
+  if {[string match clkbuf* $name] || [string match htree_* $name]} {
+    incr clock_buffers
+  }
+}
+set cells [expr {[dict get $flavours L] + [dict get $flavours R] + [dict get $flavours SL]}]
+line "cells" $cells ""
+foreach flavour {L R SL} {
+  line "cells $flavour" [format %.1f [expr {100.0 * [dict get $flavours $flavour] / $cells}]] %
+}
+line "cell area" [format %.1f $cell_area] um2
+line "clock buffers" $clock_buffers ""
+line "hold buffers" $hold_buffers ""
+line "hold buffer area" [format %.1f [expr {100.0 * $hold_area / $cell_area}]] "% of cells"
+
+# =====================================================================
+# Routing
+# =====================================================================
+# Overflow is summed over the last congestion report of the stage,
+# which the router writes only for a congested route.
+if {$::env(PARASITICS) ne "placement"} {
+  set congestion $::env(ORFS_REPORTS)/congestion_post_recover_power.rpt
+  set overflow 0
+  set edges 0
+  if {[file exists $congestion]} {
+    set channel [open $congestion]
+    foreach text [split [read $channel] \n] {
+      if {[regexp {congestion:([0-9]+)} $text -> tracks]} {
+        incr overflow $tracks
+        incr edges
+      }
+    }
+    close $channel
+  }
+  line "overflow" $overflow tracks
+  line "congested edges" $edges ""
+}
+if {$::env(PARASITICS) eq "extracted"} {
+  set channel [open $::env(ORFS_REPORTS)/5_route_drc.rpt]
+  set violations [regexp -all {violation type} [read $channel]]
+  close $channel
+  line "router DRC violations" $violations ""
+
+  # Signal nets with two or more pins and no wire
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  line "unrouted nets" $unrouted ""
+}
+close $summary

@@ -52,7 +52,9 @@ The findings and their fixes are listed in the following table.
        set it.
      - sign-off shift-mode hold at SS and FF, both levels; scan shift
        simulation of every chain
-     - not run yet
+     - slice shift hold passes at every corner (run 007), every chain of
+       both levels shifts (run 008); the top misses shift hold at FF by
+       4.3 ps on 24 functional paths, listed (run 009)
    * - 4
      - A slice sized from synthesized area came out at 65 to 70% routed
        utilization, and the SRAM column plus port band filled its height.
@@ -60,7 +62,8 @@ The findings and their fixes are listed in the following table.
      - The slice is sized from the expected routed area, about
        157 x 157 um.
      - floorplan check on the placed and routed slice
-     - not run yet; 55.9% of the rows at placement (run 003)
+     - pass, 61.9% of the core in cells and SRAMs on the routed slice
+       (run 007, 159.9 x 153.4 um)
    * - 5
      - Registering the crossbar ports in the slice and the top made the
        turn 8 or 9 stages, over the 7-cycle limit.
@@ -69,7 +72,8 @@ The findings and their fixes are listed in the following table.
        edge 5 after the WK2 read.
      - turn latency assertion in the slice; flat timing of the
        port-to-spine routes
-     - assertion holds in every bench run and the unit test; flat timing not run yet
+     - assertion holds in every bench run and the unit test; flat
+       boundary setup slack at least 34.4 ps at SS (run 009)
    * - 6
      - Eight identical slices on one broadcast command could not rotate
        their turn lanes or know their planes (nz = 13).
@@ -90,13 +94,14 @@ The findings and their fixes are listed in the following table.
      - medium
      - The shares are 0.5% in the slice and 1.5% in the top, locked.
      - sign-off ir check at both levels
-     - not run yet
+     - pass, slice 0.352% (run 007), top 0.55% (run 009)
    * - 9
      - H-tree drops were planned on M6, which is horizontal.
      - lesser
      - Horizontal segments on M6, vertical ones on M7.
      - H-tree layer check in CI
-     - not built yet
+     - pass, 98.9 to 99.8% of each H-tree net's wire horizontal on M6 or
+       vertical on M7 (run 008)
    * - 10
      - A 6-point minimum refused a 3-point coarse level.
      - lesser
@@ -131,7 +136,7 @@ The findings and their fixes are listed in the following table.
      - lesser
      - The share is held at each level and SRAM hold is budgeted first.
      - hold-buffer share script at each level
-     - slice 6.9% at routing with 96 hold misses left (run 006); top not built yet
+     - pass, slice 4.3% (run 007), top 6.9% (run 008)
    * - 15
      - axil_clk on the north edge needed about 450 ps of padding to meet
        clk's arrival.
@@ -139,28 +144,34 @@ The findings and their fixes are listed in the following table.
      - The axil_clk pin sits beside clk on the south edge, and its trunk
        follows clk's.
      - flat timing of clk and axil_clk paths at SS and FF
-     - not built yet
+     - axil_clk registers 23.3 ps before the clk registers, within 30 ps;
+       paths from the register file into the level store miss hold by
+       2.4 ps at FF, and its port paths by up to 13.7 ps in shift at FF,
+       listed (run 009)
    * - 16
      - A 20 ps insertion margin was less than the 5% derate.
      - lesser
      - Insertion is measured as propagated latency without derates,
        budget 250 + 360 ps with 30 ps kept.
      - insertion and skew script
-     - slice alone 276 to 316 ps from its tap at routing (run 006); H-tree not built yet
+     - pass, 562.9 ps at most from the clk pin, skew 55.2 ps across the
+       engine (run 009)
    * - 17
      - Top registers hung at the root share no clock path with the slice
        trees, about 48 ps of OCV on hold.
      - lesser
      - Each top register hangs near its slice's leaf.
      - table of tap arrivals and boundary hold slack at SS and FF
-     - not built yet
+     - pass, boundary hold slack at least 25.6 ps at FF; top registers
+       11.8 ps after the slices' mean (run 009)
    * - 18
      - About 1,300 wires cross the spine's centre on three horizontal
        layers.
      - lesser
      - The potential gather is a chain, not a star.
      - top global-route congestion map in its run record
-     - 51 congested global-route cells, with free tracks, at the spine centre (run 004)
+     - one gcell edge over by one track at global routing and none after
+       detailed routing, with the crossbar and gather routed (run 008)
    * - 19
      - Four global barriers a term crowded the overhead.
      - lesser
@@ -178,7 +189,9 @@ The findings and their fixes are listed in the following table.
        at SS and FF, with scan_en free, fails on any scan-path hold
        violation or any flop without a clock.
      - flat timing script, shift paths
-     - not built yet
+     - run: with scan_en free, hold -2.4 ps at FF on five paths from the
+       register file into the level store, the same as in func, and none
+       on a scan path between flops; listed (run 009)
    * - 21
      - The stream-in unit needs the grid sizes before START latches them,
        so a 12-point level after a 24-point one sent beats to the wrong

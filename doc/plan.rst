@@ -260,6 +260,38 @@ of the edges elapsed since the top launched seq_turn_start. A value
 takes five cycles from its WK2 read to its WK1 write, within the
 seven-cycle limit of the requirements.
 
+5.4 Slice budgets
+-----------------
+
+The slice's port delays count from its own mean register arrival. On
+the flat extracted engine at SS (run 009), the taps arrive at 233.1 to
+248.5 ps (mean 240.0 ps), the slices' registers at 530.7 ps on average,
+and the top's registers at 542.5 ps. A top register therefore launches
+into a slice 11.8 ps after the instant that the slice's budgets count
+from, and captures from it as much later. The budgets below take that
+offset, the top's clock-to-output of about 55 ps at SS and up to 180 ps
+of repeated route from the spine into the top's share.
+
+==================  =========  =========  =================================
+Ports               Max (ps)   Min (ps)   Top's share of the cycle
+==================  =========  =========  =================================
+spine inputs        300        0          launch offset, clock-to-output,
+                                          route
+spine outputs       300        0          route, setup, capture offset
+xbar_in             500        40         multiplexer, spine register,
+                                          half the spine
+xbar_out            500        0          route to the spine register
+scan, shift mode    1,000      0          of the 5,000 ps shift cycle
+==================  =========  =========  =================================
+
+The 40 ps minimum on xbar_in is the spine register's clock-to-output at
+FF and the shortest repeated route. The flat run measures how much of
+each budget is left: the worst boundary setup slack is 34.4 ps (out of
+u_slice0 at SS) and the worst boundary hold slack 25.6 ps (into
+u_slice1 at FF), so the budgets stand as derived. The table of tap
+arrivals and boundary hold slack at both corners is a generated
+document of its own in doc/, written by ``make signoff-flat``.
+
 6 Clocks, resets and modes
 ==========================
 
@@ -302,6 +334,50 @@ clk pin to any sink             640 ps, skew across the engine 120 ps
 top registers                   within 30 ps of the slices' mean arrival
 ==============================  ===========================================
 
+6.1 Slice clock tree
+--------------------
+
+The slice's tree starts at its clk pin in the middle of the port edge.
+The tree builder balances the flops with a skew bound of 35 ps and
+gives the SRAMs a macro tree of their own, which clocks them early.
+Each SRAM then gets a line of buffers in front of its clock pin, one
+buffer at a time, until its arrival lies within half a stage of the
+flops' mean. Its hold then costs no more than a flop's.
+
+6.2 H-tree and the top's registers
+----------------------------------
+
+The H-tree is built by a script of its own before the tree builder
+runs, with buffers placed at fixed points and double width and spacing
+on its nets, which are held to M6 and M7. Its levels are listed below.
+
+=====================  ==============================================  =========
+Net                    Run                                             Layer
+=====================  ==============================================  =========
+clk pin to pin buffer  a few um at the south edge                      M7
+trunk                  middle channel of the bottom row to the root    M7
+arms                   root to the west and east branch points          M6
+branches               branch points to the four column leaves          M6
+drops                  leaf to the taps above and below, half a spine  M7
+=====================  ==============================================  =========
+
+Each leaf also drives two buffers of the top's own: one for the
+ungated registers of its column and one for its clock gates. The tree
+builder then builds trees only below these nets, below every clock
+gate, and below the axil_clk root, whose trunk runs up the middle
+channel beside the clk trunk to a buffer beside the clk root. A clock
+gate whose registers span more than one column, or more than 64
+registers, is copied so that each copy drives at most 64 registers of
+one column, which keeps its tree to one or two levels and clocks it
+later, nearer its registers.
+
+The top's registers are then balanced to the slices' mean register
+arrival, which is the mean tap arrival plus the routed slice's mean
+insertion. Each branch (a column's ungated registers, a clock gate and
+its copies, the axil_clk registers) gets a line of buffers in front of
+it until the mean arrival of a sample of its registers lies within
+half a stage of that target.
+
 7 Floorplan
 ===========
 
@@ -309,28 +385,33 @@ The engine is a rectangle. Slices 0 to 3 form the bottom row and
 slices 4 to 7 the top row, west to east, facing a horizontal spine.
 The slice's port edge is its south edge, so the bottom row is mirrored
 about x (MX) and the top row stands upright, and every port edge faces
-the spine. The slice is sized from its synthesized area, so the engine
-follows from the slice. The sizes of the first placement at both
-levels are given below.
+the spine. The slice is sized from its synthesized area, so the engine follows
+from the slice. Its utilization counts cells and SRAMs over the core:
+the routed cell area is taken as 1.22 times the synthesized area, as
+measured on the routed slice, and the core is made wide enough for 62%.
+The sizes of the routed layouts are given below.
 
 ==========================  ============================================
 Item                        Value
 ==========================  ============================================
-slice                       136.458 x 152.280 um
-channel between slices      10.044 um (at most 12 um)
-spine                       full width, 50.22 um high
-side strips                 5.022 um, west and east
-engine                      586.008 x 354.780 um (1.65:1)
+slice                       159.948 x 153.360 um
+channel between slices      10.020 um (at most 12 um)
+spine                       full width, 50.04 um high
+side strips                 5.184 um west, 5.202 um east
+engine                      680.238 x 356.940 um (1.91:1)
 ==========================  ============================================
 
-The ratio is 1.65 rather than about 1.8 because the slice came out
-taller than wide: its height is fixed by three 42 um SRAMs and the
-port band, and its width by its cell area (about 32,000 cells against
-the 40,000 estimated).
+The slices' pins lie on the top's M4 and M5 tracks only if an upright
+slice stands on the track grid and a mirrored one has its top edge a
+track offset off it. The columns therefore start on multiples of the
+track pitch, and the bottom row stands 0.024 um above the die edge.
 
 In a slice the twelve SRAMs stand in four columns of three, one bank a
 column, perpendicular to the port edge, with WK1 and WK2 in the inner
-columns. A band of about 24 um along the port edge holds the port
+columns. Stacked SRAMs stand 0.48 um apart, which keeps each one's
+lowest pin clear of the obstruction of the one below, and the gaps are
+closed to routing on M1 to M4. A soft keep-out of 3 um lines the pin
+edge of each column. A band of about 24 um along the port edge holds the port
 registers. Both streams have their pins on the west edge of the
 engine, within the spine, and rst_n sits with them. The AXI4-Lite
 ports, axil_rst_n and irq are on the north edge above the middle
@@ -342,9 +423,10 @@ cells for the clock trunk.
 8 Power
 =======
 
-Slices carry M1 and M2 rails, M5 and M6 straps and power pins on M7.
-The top adds M7 straps to reach the slices and M8 and M9 straps over
-the whole engine. The drop limit of 2% a rail is shared as 0.5% in the
+Slices carry M1 and M2 rails, M5 straps at 2.7 um, M6 straps at
+5.4 um and power pins on M7 at 5.4 um. The top adds M7 straps to reach
+the slices and M8 and M9 straps over the whole engine; its lower
+straps stop a row halo short of the slices. The drop limit of 2% a rail is shared as 0.5% in the
 slice and 1.5% in the top, with 2.5 mW for each SRAM.
 
 9 Checks beyond the sign-off command
@@ -372,3 +454,51 @@ SLVT and hold-buffer shares        at most 35% of cells, under 7% of cell area
 scan shift                         a shift simulation through every chain
 four-state reset                   no control output unknown after both resets
 =================================  ==================================================
+
+9.1 Scan chains
+---------------
+
+Every flop of both levels is an SDFH scan flop with SE on scan_en.
+SDFH has QN only, so each flop inverts the shifted data. Chains are
+stitched by location after the first global placement, and chain i
+runs from scan_in[i] to scan_out[i]. The chains of the routed layouts
+are listed below.
+
+=========================  ==============  ========  ======  ==========
+Chains                     Ports           Clock     Count   Flops each
+=========================  ==============  ========  ======  ==========
+slice s, chains 0 to 3     [4s] to [4s+3]  clk       32      2,253
+top, register side         [35]            axil_clk  1       1,029
+top, rest                  [32] to [34]    clk       3       3,832
+=========================  ==============  ========  ======  ==========
+
+The top's clk flops are cut into three bands of equal count from south
+to north. Within a band the flops behind one clock gate are walked
+together, because a shift path between two clock gates spans two
+branches of the tree and needs hold buffers. Both ends of every chain
+pass an AND with scan_en in the top, so each scan output reads 0 while
+scan_en is low. The top has no synchronizer that a chain could end on,
+because both clocks come from one source and are timed together. In
+shift both clocks run at the shift period with their rising edges
+aligned. A tester takes the lengths and polarities from the chain table
+that the shift check writes for each layout.
+
+9.2 Scan shift check
+--------------------
+
+The check traces every chain in the netlist from scan_out back to
+scan_in, through buffers, inverters, the scan_en gates and the slice
+boundary, and counts its flops and inversions. It fails where a chain
+stops or reaches another scan input, where a flop lies on no chain or
+on two, and where a flop has no scan form.
+
+A testbench then holds scan_en high and shifts every chain at once. The
+input of each chain is a walking one and a walking zero over 128
+cycles, followed by a pseudo-random sequence 64 bits longer than the
+longest chain. A chain of n flops must return every input bit n cycles
+later with its traced polarity, and its output must never be unknown
+once the chain is flushed. Finally scan_en is lowered, and every gated
+output must read 0. The slice is checked on its own routed netlist,
+the engine on the routed top netlist with the slice netlist for each
+of the eight instances, with the kit's cell models and the project's
+clock gate and SRAM models, without timing (``make signoff-scan``).

@@ -80,3 +80,33 @@ of each run is the file of the same number in this folder.
      - 0
      - 8 (M4 at SRAM joints)
      - hold buffers 6.9% of cell area
+   * - 007
+     - b940311
+     - msm_slice
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +12.7
+     - 0.0
+     - +5.0
+     - 0
+     - 0 router, deck passes
+     - 6,332 (hold buffers 4.3%)
+   * - 008
+     - 45ed55b
+     - msm_engine
+     - GDS, ECO on the routed top
+     - -2.4
+     - -2.4
+     - +2.1
+     - 0
+     - 0 router
+     - 7,627 top cells (hold buffers 6.9%)
+   * - 009
+     - 45ed55b
+     - both, flat
+     - top full sign-off, flat timing, RTL freeze
+     - -2.8 (flat -21.9)
+     - -2.8
+     - -4.3 (flat -13.7 shift)
+     - 0
+     - see record
+     - engine 48,364 top cells and 8 slices

@@ -378,6 +378,15 @@ its copies, the axil_clk registers) gets a line of buffers in front of
 it until the mean arrival of a sample of its registers lies within
 half a stage of that target.
 
+These lines are set on estimated wires, which read the H-tree and the
+top's clk branches about 27 ps shorter than routed, and the cells of a
+line about as long. On the routed top, before the timing repair, the
+stages of the axil_clk line are moved from LVT to RVT, which keeps
+their footprint and wiring, one at a time while that brings the
+axil_clk registers' mean arrival nearer to the top's clk registers'
+mean and the total negative slack at neither corner grows by more
+than 1 ps.
+
 7 Floorplan
 ===========
 

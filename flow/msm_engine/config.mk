@@ -97,7 +97,9 @@ export HOLD_SLACK_MARGIN    = 5
 # =====================================================================
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/msm_engine/grt_pre.tcl
 
-# ECO on the routed database: the last setup and hold misses are
-# repaired on extracted parasitics with incremental routing.
-export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+# On the routed database the axil_clk line is trimmed to the clk
+# registers, and the last setup and hold misses are repaired on
+# extracted parasitics with incremental routing.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/msm_engine/route_post.tcl
+export ROUTED_REPAIR_TCL
 export SKIP_REPORT_METRICS  = 1

@@ -14,41 +14,7 @@ estimate_parasitics -placement
 # =====================================================================
 # Late arrival at the slow corner, read without derates, as the
 # insertion budgets are written.
-proc arrival {pin clock} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0} {
-    error "cts_post: no rising $clock arrival at [get_full_name $pin]"
-  }
-  scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late
-  return $late
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-# Head of a register's branch: the clock gate that it hangs on, or the
-# hand-built net above its tree
-proc branch_root {net} {
-  while {![string match htree_* [$net getName]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return [$net getName]
-}
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 unset_timing_derate
 
@@ -138,7 +104,6 @@ foreach root [lsort [dict keys $branches]] {
       insert_buffer -net $root -buffer_cell $cell -location $location \
         -buffer_name $name -net_name ${name}_net
     }
-    set_dont_touch [get_cells $name]
     estimate_parasitics -placement
     set later [mean [lmap pin $sample {arrival $pin $clock}]]
     set step [expr {$later - $now}]
@@ -164,6 +129,48 @@ read_sdc $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# =====================================================================
+# Port buffers
+# =====================================================================
+# Every port that switches meets a buffer. The top's scan gates were
+# wired to their ports after the placement had buffered the ports, and
+# the repair takes a port buffer off where that gains time, so after
+# the repair a port without one gets one, and every port's buffer is
+# kept by dont_touch from here on.
+set port_cell BUFx6f_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk axil_clk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+  if {[lsearch -glob $masters TIE*] >= 0} {
+    continue
+  }
+  if {[llength $iterms] > 1 || ![regexp {^(BUF|HB)} [lindex $masters 0]]} {
+    regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _ stem
+    set port_buffer [insert_buffer -buffer_cell $port_cell \
+      -net [string map {[ \\[ ] \\]} [$net getName]] \
+      -buffer_name port_buffer_$stem -net_name port_buffer_${stem}_net]
+    incr port_buffers
+  } else {
+    set port_buffer [get_cells [string map {[ \\[ ] \\]} [[[lindex $iterms 0] getInst] getName]]]
+  }
+  set_dont_touch $port_buffer
+}
+utl::info FLW 964 "$port_buffers ports given a buffer."
+
+# Supplies and places of the port buffers
+global_connect
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -125,11 +125,14 @@ engine_report = mkdir -p $(1) && \
 # The top's registers are balanced to the slices' mean register
 # arrival, which the routed slice's report gives.
 SLICE_ROUTE_SUMMARY := build/msm_slice/route/summary.rpt
-ENGINE_CTS_INPUTS = $(ENGINE_STAMPS)/place.sha $(SLICE_ROUTE_SUMMARY) \
-  $(addprefix $(ENGINE_SCRIPTS)/,htree.tcl cts_post.tcl report_stage.tcl) $(PNR_HTREE_HOOK)
-ENGINE_CTS_CMD = \
+SLICE_LATENCY = \
   latency=$$(awk '$$1 == "mean" && $$3 == "to" && $$4 == "flops" { print $$5 }' $(SLICE_ROUTE_SUMMARY)) && \
-  test -n "$$latency" && \
+  test -n "$$latency"
+ENGINE_CTS_INPUTS = $(ENGINE_STAMPS)/place.sha $(SLICE_ROUTE_SUMMARY) \
+  $(addprefix $(ENGINE_SCRIPTS)/,htree.tcl cts_post.tcl clock_arrival.tcl report_stage.tcl) \
+  $(PNR_HTREE_HOOK)
+ENGINE_CTS_CMD = \
+  $(SLICE_LATENCY) && \
   $(ENGINE_ORFS_MAKE) SLICE_CLOCK_LATENCY=$$latency do-cts && \
   $(call engine_report,$(ENGINE_CTS),4_cts.odb,4_cts.sdc,placement)
 
@@ -160,8 +163,9 @@ ENGINE_ROUTE_GATE = awk '$$1 == "overflow" { overflow = $$2 } \
           print "engine-route: global route has overflow " overflow " and setup WNS " wns " ps"; exit 1 } }' \
   $(ENGINE_GRT)/summary.rpt
 
-ENGINE_ROUTE_INPUTS = $(ENGINE_STAMPS)/grt.sha $(ENGINE_SCRIPTS)/report_stage.tcl \
-  $(PNR_ROUTED_REPAIR_HOOK)
+ENGINE_ROUTE_INPUTS = $(ENGINE_STAMPS)/grt.sha $(PNR_ROUTED_REPAIR_HOOK) \
+  $(addprefix $(ENGINE_SCRIPTS)/,report_stage.tcl route_post.tcl clock_trim.tcl \
+    clock_arrival.tcl)
 ENGINE_ROUTE_CMD = \
   $(ENGINE_ROUTE_GATE) && \
   rm -f $(ENGINE_ORFS_REPORTS)/5_route_drc.rpt && \

@@ -65,16 +65,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 # Read at the slow corner without derates: the taps (slice clk pins)
 # and the top's own registers of each clock.
 unset_timing_derate
-proc arrival {pin clock} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0} {
-    return ""
-  }
-  scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late
-  return $late
-}
+source [file join [file dirname [info script]] clock_arrival.tcl]
 proc spread {times} {
   set sorted [lsort -real $times]
   list [lindex $sorted 0] [lindex $sorted end] \

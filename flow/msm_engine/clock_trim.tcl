@@ -17,13 +17,14 @@ read_spef -corner fast $spef
 unset_timing_derate
 
 # cts_post.tcl set the axil_clk delay line on estimated wires, which
-# read the clk branches about 27 ps shorter than routed and the line's
-# cells about as long. The line's stages are moved from LVT to RVT,
-# which keeps their footprint, so no wire moves, one at a time as long
-# as that brings the axil_clk registers' mean arrival nearer to that of
-# the top's clk registers. A move is also refused where it makes the
-# total negative setup slack at the slow corner, or the total negative
-# hold slack at the fast one, worse by more than 1 ps.
+# read the clk branches shorter than routed and the line's cells about
+# as long. The line's stages are moved from LVT to RVT, which keeps
+# their footprint, so no wire moves, one at a time as long as that
+# brings the axil_clk registers' mean arrival nearer to 20 ps after
+# that of the top's clk registers, as cts_post.tcl sets it. A move is
+# also refused where it makes the total negative setup slack at the
+# slow corner, or the total negative hold slack at the fast one, worse
+# by more than 1 ps.
 proc register_pins {clock} {
   set pins {}
   foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
@@ -53,13 +54,14 @@ proc timing_cost {} {
     [sta::total_negative_slack -min -corner fast]
 }
 
-set clk_mean [mean_arrival [register_pins clk] clk]
+set axil_offset 20.0
+set goal [expr {[mean_arrival [register_pins clk] clk] + $axil_offset}]
 set axil_pins [register_pins axil_clk]
 set axil_mean [mean_arrival $axil_pins axil_clk]
 set sample [lrange $axil_pins 0 63]
 set sample_offset [expr {[mean_arrival $sample axil_clk] - $axil_mean}]
 utl::info FLW 971 [format "Routed: clk registers %.1f ps, axil_clk registers %.1f ps" \
-  $clk_mean $axil_mean]
+  [expr {$goal - $axil_offset}] $axil_mean]
 
 # The name that insert_buffer gives carries a number after the stage's.
 set stages {}
@@ -71,7 +73,7 @@ foreach inst [$block getInsts] {
 
 set moved 0
 foreach stage [lsort -integer -index 0 $stages] {
-  if {$axil_mean >= $clk_mean} {
+  if {$axil_mean >= $goal} {
     break
   }
   set inst [lindex $stage 1]
@@ -87,7 +89,7 @@ foreach stage [lsort -integer -index 0 $stages] {
   $inst swapMaster $new
   set trial [expr {[mean_arrival $sample axil_clk] - $sample_offset}]
   lassign [timing_cost] new_setup new_hold
-  if {abs($trial - $clk_mean) >= abs($axil_mean - $clk_mean)
+  if {abs($trial - $goal) >= abs($axil_mean - $goal)
       || $new_setup < $setup - 1.0 || $new_hold < $hold - 1.0} {
     $inst swapMaster $old
     break

@@ -51,16 +51,40 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # ungated branch between its leaf buffer and its tree, a gated one in
 # front of its clock gate. A sample of each branch is read, since the
 # line moves every register of the branch alike.
+#
+# The axil_clk branch comes last and is set 20 ps after the mean of
+# the top's clk registers, within the 30 ps that the plan allows. Its
+# delay is mostly in the line's cells and that of the clk branches in
+# wire, and the cells gain more at the fast corner: balanced at the
+# slow corner, the register file came 88 ps before the level store at
+# the fast one, which cost hold buffers on the paths between them.
+set axil_offset 20.0
 set line_cell BUFx2_ASAP7_75t_L
 set head_cell BUFx8_ASAP7_75t_L
 set sample_size 64
-foreach root [lsort [dict keys $branches]] {
+set roots [lsort [dict keys $branches]]
+set at [lsearch -exact $roots htree_axil]
+if {$at >= 0} {
+  set roots [concat [lreplace $roots $at $at] htree_axil]
+}
+foreach root $roots {
   if {$root eq ""} {
     utl::error FLW 962 "Registers outside every branch of the H-tree."
   }
   set pins [dict get $branches $root]
   set sample [lrange $pins 0 [expr {$sample_size - 1}]]
-  set clock [expr {$root eq "htree_axil" ? "axil_clk" : "clk"}]
+  set clock clk
+  set goal $target
+  if {$root eq "htree_axil"} {
+    set clock axil_clk
+    set clk_pins {}
+    dict for {other other_pins} $branches {
+      if {$other ne "htree_axil"} {
+        lappend clk_pins {*}[lrange $other_pins 0 7]
+      }
+    }
+    set goal [expr {[mean [lmap pin $clk_pins {arrival $pin clk}]] + $axil_offset}]
+  }
 
   # Where the line goes in, and where it stands
   set gate [$block findInst $root]
@@ -86,7 +110,7 @@ foreach root [lsort [dict keys $branches]] {
   set now $before
   set stages 0
   set step 0.0
-  while {$target - $now > $step / 2.0 && $stages < 40} {
+  while {$goal - $now > $step / 2.0 && $stages < 40} {
     incr stages
     # Names of the line's cells and nets keep to letters, digits and
     # underscores: an escaped bracket left in them broke the SPEF that

@@ -52,9 +52,9 @@ The findings and their fixes are listed in the following table.
        set it.
      - sign-off shift-mode hold at SS and FF, both levels; scan shift
        simulation of every chain
-     - slice shift hold passes at every corner (run 007), every chain of
-       both levels shifts (run 008); the top misses shift hold at FF by
-       4.3 ps on 24 functional paths, listed (run 009)
+     - slice shift hold passes at every corner (runs 007 and 011), every
+       chain of both levels shifts on the routed netlists, and the top's
+       shift hold passes at SS and FF (run 011)
    * - 4
      - A slice sized from synthesized area came out at 65 to 70% routed
        utilization, and the SRAM column plus port band filled its height.
@@ -73,7 +73,7 @@ The findings and their fixes are listed in the following table.
      - turn latency assertion in the slice; flat timing of the
        port-to-spine routes
      - assertion holds in every bench run and the unit test; flat
-       boundary setup slack at least 34.4 ps at SS (run 009)
+       boundary setup slack at least 18.4 ps at SS (run 011)
    * - 6
      - Eight identical slices on one broadcast command could not rotate
        their turn lanes or know their planes (nz = 13).
@@ -136,7 +136,7 @@ The findings and their fixes are listed in the following table.
      - lesser
      - The share is held at each level and SRAM hold is budgeted first.
      - hold-buffer share script at each level
-     - pass, slice 4.3% (run 007), top 6.9% (run 008)
+     - pass, slice 4.32%, top 6.82% (run 011)
    * - 15
      - axil_clk on the north edge needed about 450 ps of padding to meet
        clk's arrival.
@@ -144,26 +144,25 @@ The findings and their fixes are listed in the following table.
      - The axil_clk pin sits beside clk on the south edge, and its trunk
        follows clk's.
      - flat timing of clk and axil_clk paths at SS and FF
-     - axil_clk registers 23.3 ps before the clk registers, within 30 ps;
-       paths from the register file into the level store miss hold by
-       2.4 ps at FF, and its port paths by up to 13.7 ps in shift at FF,
-       listed (run 009)
+     - pass, axil_clk registers 14.3 ps after the top's clk registers,
+       within 30 ps, and flat hold met at SS and FF in every mode (run
+       011)
    * - 16
      - A 20 ps insertion margin was less than the 5% derate.
      - lesser
      - Insertion is measured as propagated latency without derates,
        budget 250 + 360 ps with 30 ps kept.
      - insertion and skew script
-     - pass, 562.9 ps at most from the clk pin, skew 55.2 ps across the
-       engine (run 009)
+     - pass, 560.7 ps at most from the clk pin, skew 51.7 ps across the
+       engine (run 011)
    * - 17
      - Top registers hung at the root share no clock path with the slice
        trees, about 48 ps of OCV on hold.
      - lesser
      - Each top register hangs near its slice's leaf.
      - table of tap arrivals and boundary hold slack at SS and FF
-     - pass, boundary hold slack at least 25.6 ps at FF; top registers
-       11.8 ps after the slices' mean (run 009)
+     - pass, boundary hold slack at least 26.3 ps at FF; top registers
+       11.7 ps after the slices' mean (run 011)
    * - 18
      - About 1,300 wires cross the spine's centre on three horizontal
        layers.
@@ -189,9 +188,8 @@ The findings and their fixes are listed in the following table.
        at SS and FF, with scan_en free, fails on any scan-path hold
        violation or any flop without a clock.
      - flat timing script, shift paths
-     - run: with scan_en free, hold -2.4 ps at FF on five paths from the
-       register file into the level store, the same as in func, and none
-       on a scan path between flops; listed (run 009)
+     - pass: with scan_en free, hold +0.5 ps at FF and +9.8 ps at SS, with
+       no violation on a scan path between flops (run 011)
    * - 21
      - The stream-in unit needs the grid sizes before START latches them,
        so a 12-point level after a 24-point one sent beats to the wrong

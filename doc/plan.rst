@@ -264,10 +264,10 @@ seven-cycle limit of the requirements.
 -----------------
 
 The slice's port delays count from its own mean register arrival. On
-the flat extracted engine at SS (run 009), the taps arrive at 233.1 to
-248.5 ps (mean 240.0 ps), the slices' registers at 530.7 ps on average,
-and the top's registers at 542.5 ps. A top register therefore launches
-into a slice 11.8 ps after the instant that the slice's budgets count
+the flat extracted engine at SS (run 011), the taps arrive at 230.5 to
+242.6 ps (mean 236.7 ps), the slices' registers at 527.2 ps on average,
+and the top's registers at 538.9 ps. A top register therefore launches
+into a slice 11.7 ps after the instant that the slice's budgets count
 from, and captures from it as much later. The budgets below take that
 offset, the top's clock-to-output of about 55 ps at SS and up to 180 ps
 of repeated route from the spine into the top's share.
@@ -286,8 +286,8 @@ scan, shift mode    1,000      0          of the 5,000 ps shift cycle
 
 The 40 ps minimum on xbar_in is the spine register's clock-to-output at
 FF and the shortest repeated route. The flat run measures how much of
-each budget is left: the worst boundary setup slack is 34.4 ps (out of
-u_slice0 at SS) and the worst boundary hold slack 25.6 ps (into
+each budget is left: the worst boundary setup slack is 18.4 ps (out of
+u_slice3 at SS) and the worst boundary hold slack 26.3 ps (into
 u_slice1 at FF), so the budgets stand as derived. The table of tap
 arrivals and boundary hold slack at both corners is a generated
 document of its own in doc/, written by ``make signoff-flat``.
@@ -332,6 +332,7 @@ clk pin to slice tap (H-tree)   250 ps, spread across the eight taps 15 ps
 slice tap to flop or SRAM       360 ps, skew within a slice 60 ps
 clk pin to any sink             640 ps, skew across the engine 120 ps
 top registers                   within 30 ps of the slices' mean arrival
+axil_clk registers              within 30 ps of the top's clk registers
 ==============================  ===========================================
 
 6.1 Slice clock tree
@@ -371,21 +372,29 @@ registers, is copied so that each copy drives at most 64 registers of
 one column, which keeps its tree to one or two levels and clocks it
 later, nearer its registers.
 
-The top's registers are then balanced to the slices' mean register
+The top's clk registers are then balanced to the slices' mean register
 arrival, which is the mean tap arrival plus the routed slice's mean
-insertion. Each branch (a column's ungated registers, a clock gate and
-its copies, the axil_clk registers) gets a line of buffers in front of
-it until the mean arrival of a sample of its registers lies within
-half a stage of that target.
+insertion. Each branch (a column's ungated registers, or a clock gate
+and its copies) gets a line of buffers in front of it until the mean
+arrival of a sample of its registers lies within half a stage of that
+target.
+
+The axil_clk registers get a line in the same way, set 20 ps after
+the top's clk registers' mean at the slow corner. The delay of that
+line is in its cells, and that of the clk branches mostly in wire, so
+the line gains more at the fast corner. Balanced at the slow corner,
+the register file was clocked 88 ps before the level store at the fast
+corner, and its paths into the clk domain failed hold there. The
+20 ps stay inside the 30 ps of the budget above, and the clk-domain
+paths into the register file have that much setup to spare.
 
 These lines are set on estimated wires, which read the H-tree and the
 top's clk branches about 27 ps shorter than routed, and the cells of a
 line about as long. On the routed top, before the timing repair, the
 stages of the axil_clk line are moved from LVT to RVT, which keeps
 their footprint and wiring, one at a time while that brings the
-axil_clk registers' mean arrival nearer to the top's clk registers'
-mean and the total negative slack at neither corner grows by more
-than 1 ps.
+axil_clk registers' mean arrival nearer to its goal and the total
+negative slack at neither corner grows by more than 1 ps.
 
 7 Floorplan
 ===========

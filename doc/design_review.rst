@@ -94,7 +94,7 @@ The findings and their fixes are listed in the following table.
      - medium
      - The shares are 0.5% in the slice and 1.5% in the top, locked.
      - sign-off ir check at both levels
-     - pass, slice 0.352% (run 007), top 0.55% (run 009)
+     - pass, slice 0.352%, top 0.589% (run 011)
    * - 9
      - H-tree drops were planned on M6, which is horizontal.
      - lesser

@@ -130,6 +130,16 @@ the ECO's aim: the flow read it 6.5 ps met and sign-off 1.7 ps short.
 Pass 13 is the state kept (commit 42f1f98, with the ECO of commit
 97c9b8a), and the full sign-off run on it is run 011.
 
+Pass 15, on a copy after run 011 had begun, slowed the delay lines in
+front of the clock gates whose enables had under 10 ps of setup, one
+stage at a time while the enable gained and neither total negative
+slack grew by more than 1 ps. Before the ECO every move grew the
+total, so the step ran after it. Three stages moved, the output
+register's gate enables then passed sign-off (+3.1 ps), but the
+gated registers' later clocks moved the registers' mean, from which
+the port budgets count, and the credit counter's input path from
+m_axis_tready failed by 1.0 ps instead. The step was dropped.
+
 3 Equivalence of the routed top
 ===============================
 

@@ -110,3 +110,23 @@ of each run is the file of the same number in this folder.
      - 0
      - see record
      - engine 48,364 top cells and 8 slices
+   * - 010
+     - 42f1f98
+     - msm_engine
+     - GDS, clock trims on the routed top (pass 13 kept)
+     - +4.0
+     - 0.0
+     - +1.8
+     - 1 at global route
+     - 0 router
+     - 7,576 top cells (hold buffers 6.8%)
+   * - 011
+     - 1581d8e
+     - both, flat
+     - full sign-off of both levels, flat timing
+     - slice +12.7, top -0.4 (flat -0.7)
+     - -0.4
+     - slice +5.0, top +0.4 (flat +0.5)
+     - 1 at global route
+     - see record
+     - engine 48,065 top cells and 8 slices

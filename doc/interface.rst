@@ -224,8 +224,15 @@ only there. When it disagrees, TLAST_ERR is set and the beat counts as
 usual.
 
 s_axis_tready is high when READY is set and BUSY is clear, and low
-otherwise, also during rst_n (section 6). A charge load may therefore overlap the
-unload of the previous level's potential.
+otherwise, also during rst_n (section 6). It is also low for the one clk
+cycle in which a START is decided (section 5.2). A charge load may
+therefore overlap the unload of the previous level's potential.
+
+Every port of the stream meets a register at the pins. s_axis_tready is
+driven from a register, and s_axis_tdata, s_axis_tvalid and
+s_axis_tlast are registered before any logic, so a beat transferred at
+an edge reaches the load one clk cycle later. LOADING, CHARGE_VALID and
+TLAST_ERR follow the beat by that cycle.
 
 4.2 Potential out
 -----------------
@@ -237,6 +244,12 @@ m_axis_tlast is set on the last beat. The stream follows the AXI4-Stream
 rules: once m_axis_tvalid is high, data and tlast hold until the
 transfer. With m_axis_tready held high the grid streams at one beat a
 cycle after the first. m_axis_tvalid is low during rst_n (section 6).
+
+m_axis_tdata, m_axis_tvalid and m_axis_tlast are driven from registers
+at the pins, and m_axis_tready reaches only those registers and a
+one-word skid register beside them. The engine may therefore present a
+new beat in every cycle in which the previous one is transferred, and
+holds at most one more word while m_axis_tready is low.
 
 5 Operation
 ===========
@@ -274,8 +287,11 @@ release of rst_n and READY, a START never begins a level, and whether
 it sets START_ERR is not specified.
 
 START takes effect in the clk domain a few cycles after its write is
-accepted. A charge beat accepted in between begins a new load, so
-CHARGE_VALID falls and the START is refused with START_ERR.
+accepted. A START that meets the conditions first holds s_axis_tready
+low for one clk cycle and is then accepted. A charge beat accepted in
+between, up to and including the edge at which s_axis_tready falls,
+begins a new load, so CHARGE_VALID falls and the START is refused with
+START_ERR. s_axis_tready then rises again in the next cycle.
 
 5.3 Requests that meet
 ----------------------

@@ -148,8 +148,19 @@ term                                                  at most 3,200
 
 Every unit is built at full size. SRAMs and clock gates sit behind the
 wrappers ``msm_sram_256x64`` and ``msm_clock_gate``. Every slice port
-except the crossbar's is registered on both sides of the boundary. The
-units are listed below.
+except the crossbar's is registered on both sides of the boundary.
+
+Every stream port of the engine meets a register beside its pin.
+s_axis_tready and the three outputs of m_axis come straight from
+registers, and s_axis_tdata, s_axis_tvalid and s_axis_tlast enter a
+register before any logic. m_axis_tready reaches only the output port
+registers, a one-word skid register and the unload-done flag, so no
+port path runs through a clock gate's enable, the output FIFO's credits
+or along the spine. The output FIFO returns a credit when a word leaves
+it, so the skid register costs no throughput, and the input register
+adds one cycle to a load. A START first holds s_axis_tready low for one
+cycle, so that a beat taken at that edge is seen before the START is
+accepted. The units are listed below.
 
 =====  =====================  =========================================================
 Level  Unit                   Function
@@ -163,8 +174,8 @@ slice  turn port              word split into two 96-bit phases, word assembly
 top    register file          AXI4-Lite registers and irq on axil_clk
 top    coefficient store      level configuration, latched into the clk domain at START
 top    sequencer              term and pass order, barriers, DONE
-top    stream in              s_axis to the owning slice, pipelined along the spine
-top    stream out             pipelined gather from the slices, credit FIFO, m_axis
+top    stream in              port registers, s_axis to the owning slice along the spine
+top    stream out             pipelined gather from the slices, credit FIFO, port registers
 top    crossbar               8 x 96 bits each way, 2:1 multiplexers, one spine register
 top    reset pipeline         rst_n registered and distributed to the slices
 =====  =====================  =========================================================
@@ -431,7 +442,14 @@ lowest pin clear of the obstruction of the one below, and the gaps are
 closed to routing on M1 to M4. A soft keep-out of 3 um lines the pin
 edge of each column. A band of about 24 um along the port edge holds the port
 registers. Both streams have their pins on the west edge of the
-engine, within the spine, and rst_n sits with them. The AXI4-Lite
+engine, within the spine, and rst_n sits with them. The stream port
+registers and the logic between them and their pins, about 1,700
+cells or 600 um2, are moved beside their pins after global placement
+and again before the placement repair, since detailed placement draws
+some of them east. The floorplan check holds each data port's register
+within 20 um of its pin, and the registers behind m_axis_tready, which
+stand beside the 192 output pins along 35 um of the edge, within 50 um
+of it. The AXI4-Lite
 ports, axil_rst_n and irq are on the north edge above the middle
 channel of the top row. clk is at the centre of the south edge with
 axil_clk beside it. The scan ports are on the east edge. The middle

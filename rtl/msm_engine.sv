@@ -148,7 +148,7 @@ module msm_engine (
 
   // Charge stream -----------------------------------------------------
 
-  logic                 charge_open;
+  logic                 charge_open_next;
   logic                 beat_accept;
   logic                 write_pending;
   logic [4:0]           load_nx;
@@ -159,28 +159,28 @@ module msm_engine (
   logic [3:0][191:0]    chg_column_data;
 
   msm_stream_in u_stream_in (
-    .clk           (clk),
-    .rst_n         (top_rst_n),
-    .rst_pin_n     (rst_n),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .s_axis_tlast  (s_axis_tlast),
-    .charge_open   (charge_open),
-    .grid_nx       (grid_nx),
-    .grid_ny       (grid_ny),
-    .grid_nz       (grid_nz),
-    .beat_accept   (beat_accept),
-    .loading       (loading),
-    .charge_valid  (charge_valid),
-    .tlast_error   (tlast_error),
-    .write_pending (write_pending),
-    .load_nx       (load_nx),
-    .load_ny       (load_ny),
-    .load_nz       (load_nz),
-    .chg_hit       (chg_hit),
-    .column_addr   (chg_column_addr),
-    .column_data   (chg_column_data)
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .rst_pin_n        (rst_n),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tready    (s_axis_tready),
+    .s_axis_tlast     (s_axis_tlast),
+    .charge_open_next (charge_open_next),
+    .grid_nx          (grid_nx),
+    .grid_ny          (grid_ny),
+    .grid_nz          (grid_nz),
+    .beat_accept      (beat_accept),
+    .loading          (loading),
+    .charge_valid     (charge_valid),
+    .tlast_error      (tlast_error),
+    .write_pending    (write_pending),
+    .load_nx          (load_nx),
+    .load_ny          (load_ny),
+    .load_nz          (load_nz),
+    .chg_hit          (chg_hit),
+    .column_addr      (chg_column_addr),
+    .column_data      (chg_column_data)
   );
 
   // Level configuration -----------------------------------------------
@@ -231,40 +231,40 @@ module msm_engine (
   logic [1:0]           cmd_turn_start;
 
   msm_sequencer u_sequencer (
-    .clk            (clk),
-    .rst_n          (top_rst_n),
-    .start_request  (start_request),
-    .beat_accept    (beat_accept),
-    .charge_valid   (charge_valid),
-    .write_pending  (write_pending),
-    .unload_done    (unload_done),
-    .slice_ready    (port_ready),
-    .slice_xy_done  (port_xy_done),
-    .slice_z_done   (port_z_done),
-    .latch_config   (latch_config),
-    .start_error    (start_error),
-    .done_event     (done_event),
-    .busy           (busy),
-    .unload         (unload),
-    .ready          (ready),
-    .charge_open    (charge_open),
-    .unload_start   (unload_start),
-    .level_nx       (level_nx),
-    .level_ny       (level_ny),
-    .level_nz       (level_nz),
-    .level_terms    (level_terms),
-    .level_weight   (level_weight),
-    .level_coef     (level_coef),
-    .turn_start     (turn_start),
-    .cmd_nx         (cmd_nx),
-    .cmd_ny         (cmd_ny),
-    .cmd_nz         (cmd_nz),
-    .cmd_coef_load  (cmd_coef_load),
-    .cmd_coef       (cmd_coef),
-    .cmd_weight     (cmd_weight),
-    .cmd_first      (cmd_first),
-    .cmd_xy_start   (cmd_xy_start),
-    .cmd_turn_start (cmd_turn_start)
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .start_request    (start_request),
+    .beat_accept      (beat_accept),
+    .charge_valid     (charge_valid),
+    .write_pending    (write_pending),
+    .unload_done      (unload_done),
+    .slice_ready      (port_ready),
+    .slice_xy_done    (port_xy_done),
+    .slice_z_done     (port_z_done),
+    .latch_config     (latch_config),
+    .start_error      (start_error),
+    .done_event       (done_event),
+    .busy             (busy),
+    .unload           (unload),
+    .ready            (ready),
+    .charge_open_next (charge_open_next),
+    .unload_start     (unload_start),
+    .level_nx         (level_nx),
+    .level_ny         (level_ny),
+    .level_nz         (level_nz),
+    .level_terms      (level_terms),
+    .level_weight     (level_weight),
+    .level_coef       (level_coef),
+    .turn_start       (turn_start),
+    .cmd_nx           (cmd_nx),
+    .cmd_ny           (cmd_ny),
+    .cmd_nz           (cmd_nz),
+    .cmd_coef_load    (cmd_coef_load),
+    .cmd_coef         (cmd_coef),
+    .cmd_weight       (cmd_weight),
+    .cmd_first        (cmd_first),
+    .cmd_xy_start     (cmd_xy_start),
+    .cmd_turn_start   (cmd_turn_start)
   );
 
   // Potential stream --------------------------------------------------

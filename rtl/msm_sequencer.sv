@@ -22,7 +22,7 @@ module msm_sequencer (
   output logic                        busy,
   output logic                        unload,
   output logic                        ready,
-  output logic                        charge_open,
+  output logic                        charge_open_next,
   output logic                        unload_start,
 
   // level configuration
@@ -66,6 +66,8 @@ module msm_sequencer (
   logic [1:0]  term;
   logic        last_term;
   logic        accept;
+  logic        start_check;
+  logic        start_q;
   logic        ready_next;
   logic [7:0]  xy_seen;
   logic [7:0]  z_seen;
@@ -74,17 +76,20 @@ module msm_sequencer (
 
   // START acceptance --------------------------------------------------
 
-  // A charge beat taken in the same cycle begins a new load, which
-  // replaces the grid that START would use, so START is refused.
-  assign accept       = (state == IDLE) & start_request & ready & charge_valid & ~beat_accept;
+  // The charge port registers its beats, so a beat taken at an edge is
+  // seen here one cycle later. A START that meets the conditions first
+  // closes the port for one cycle (start_q) and is accepted at the next
+  // edge only if no beat was taken at the edge that closed it.
+  assign start_check  = (state == IDLE) & start_request & ready & charge_valid & ~beat_accept & ~start_q;
+  assign accept       = start_q & ~beat_accept;
 
-  // The level store latches on every START that meets the registered
-  // conditions, so that its clock gates' enable starts from registers
-  // and not from the charge stream's input port. A START refused for a
-  // beat in the same cycle only reloads the store, which nothing reads
-  // before the next accepted START loads it again.
-  assign latch_config = (state == IDLE) & start_request & ready & charge_valid;
-  assign start_error  = start_request & ~accept;
+  // The level store latches on every START that meets the conditions,
+  // at the edge where the registers still hold the values written
+  // before it. A START refused one cycle later for a beat only reloads
+  // the store, which nothing reads before the next accepted START loads
+  // it again.
+  assign latch_config = start_check;
+  assign start_error  = (start_request & ~start_check) | (start_q & beat_accept);
   assign last_term    = (term == 2'(level_terms - 3'd1));
 
   // State -------------------------------------------------------------
@@ -108,17 +113,22 @@ module msm_sequencer (
 
   assign ready_next = &slice_ready;
 
+  // Next state of the charge port's ready register, which stands at the
+  // pins in the stream-in unit
+  assign charge_open_next = rst_n & ready_next & ~start_check &
+                            ((state_next == IDLE) | (state_next == UNLOAD));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= IDLE;
       term         <= '0;
       ready        <= 1'b0;
-      charge_open  <= 1'b0;
+      start_q      <= 1'b0;
       unload_start <= 1'b0;
     end else begin
       state        <= state_next;
       ready        <= ready_next;
-      charge_open  <= ready_next & ((state_next == IDLE) | (state_next == UNLOAD));
+      start_q      <= start_check;
       unload_start <= (state == Z_WAIT) & all_z_done & last_term;
       if (state == IDLE) begin
         term <= '0;

@@ -12,7 +12,7 @@ module msm_stream_in (
   output logic                s_axis_tready,
   input  logic                s_axis_tlast,
 
-  input  logic                charge_open,
+  input  logic                charge_open_next,
   input  logic [4:0]          grid_nx,
   input  logic [4:0]          grid_ny,
   input  logic [4:0]          grid_nz,
@@ -51,18 +51,37 @@ module msm_stream_in (
   assign end_z     = loading & (pos_z == last_z);
   assign beat_last = end_w & end_y & end_z;
 
-  // The port closes at the first edge that samples rst_n low, one
-  // cycle before the pipelined reset clears the load, so that no beat
-  // is taken while the load logic is in reset.
-  logic port_open;
+  // Port registers at the pins ---------------------------------------
+
+  // Every port of the charge stream meets a register beside its pin, so
+  // that no port path reaches the load logic or crosses the spine. The
+  // ready register closes at the first edge that samples rst_n low, so
+  // that no beat is taken while the load logic is in reset.
+  logic          port_ready;
+  logic          port_beat;
+  logic          port_last;
+  logic [191:0]  port_data;
 
   always_ff @(posedge clk) begin
-    port_open <= rst_pin_n;
+    port_ready <= charge_open_next & rst_pin_n;
   end
 
-  assign s_axis_tready = charge_open & port_open;
-  assign beat_accept   = s_axis_tvalid & charge_open & port_open;
-  assign tlast_error   = beat_accept & (s_axis_tlast != beat_last);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_beat <= 1'b0;
+    end else begin
+      port_beat <= s_axis_tvalid & port_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= s_axis_tdata;
+    port_last <= s_axis_tlast;
+  end
+
+  assign s_axis_tready = port_ready;
+  assign beat_accept   = port_beat;
+  assign tlast_error   = beat_accept & (port_last != beat_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,7 +140,7 @@ module msm_stream_in (
 
   always_ff @(posedge clk) begin
     if (beat_accept) begin
-      in_data <= s_axis_tdata;
+      in_data <= port_data;
       in_w    <= pos_w;
       in_y    <= pos_y;
       in_z    <= pos_z;

@@ -28,8 +28,8 @@ module msm_stream_out (
   output logic                m_axis_tlast
 );
 
-  // FIFO entries plus the output register
-  localparam logic [4:0] CREDITS = 5'd17;
+  // One credit for each FIFO entry, returned as the word leaves it
+  localparam logic [4:0] CREDITS = 5'd16;
 
   logic [1:0]  words_z;
   logic [4:0]  last_x;
@@ -56,7 +56,7 @@ module msm_stream_out (
   logic        end_wz;
   logic        end_y;
   logic        end_x;
-  logic        transfer;
+  logic        fifo_read;
 
   assign end_wz = (pos_wz == last_wz);
   assign end_y  = (pos_y == last_y);
@@ -97,7 +97,7 @@ module msm_stream_out (
     if (!rst_n) begin
       credit_q <= CREDITS;
     end else begin
-      credit_q <= credit_q - 5'(issue) + 5'(transfer);
+      credit_q <= credit_q - 5'(issue) + 5'(fifo_read);
     end
   end
 
@@ -178,7 +178,6 @@ module msm_stream_out (
   // Credit FIFO -------------------------------------------------------
 
   logic          fifo_empty;
-  logic          fifo_read;
   logic [192:0]  fifo_data;
   logic [4:0]    write_x;
   logic [4:0]    write_y;
@@ -228,53 +227,73 @@ module msm_stream_out (
     .empty      (fifo_empty)
   );
 
-  // Output register ---------------------------------------------------
+  // Port registers at the pins ---------------------------------------
 
-  logic          out_valid;
-  logic          out_last;
-  logic [191:0]  out_data;
-  logic          out_clk;
+  // The port register drives m_axis_tdata, tvalid and tlast, and a skid
+  // register takes the word that the FIFO gives while the port holds.
+  // m_axis_tready then reaches only these registers beside the pins,
+  // never the FIFO, its credits or a clock gate's enable.
+  logic          port_valid;
+  logic          port_last;
+  logic [191:0]  port_data;
+  logic          port_free;
+  logic          skid_valid;
+  logic          skid_last;
+  logic [191:0]  skid_data;
+  logic          skid_clk;
+  logic          transfer;
+
+  assign transfer  = port_valid & m_axis_tready;
+  assign port_free = ~port_valid | m_axis_tready;
+  assign fifo_read = ~fifo_empty & ~skid_valid;
 
   // The port closes at the first edge that samples rst_n low, as the
   // charge port does
-  logic port_open;
-
   always_ff @(posedge clk) begin
-    port_open <= rst_pin_n;
+    if (!rst_pin_n || !rst_n) begin
+      port_valid <= 1'b0;
+    end else if (port_free) begin
+      port_valid <= skid_valid | fifo_read;
+    end
   end
 
-  assign transfer  = out_valid & port_open & m_axis_tready;
-  assign fifo_read = ~fifo_empty & (~out_valid | transfer);
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      port_data <= skid_valid ? skid_data : fifo_data[191:0];
+      port_last <= skid_valid ? skid_last : fifo_data[192];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid   <= 1'b0;
-      out_last    <= 1'b0;
+      skid_valid  <= 1'b0;
       unload_done <= 1'b0;
     end else begin
-      unload_done <= transfer & out_last;
-      if (fifo_read) begin
-        out_valid <= 1'b1;
-        out_last  <= fifo_data[192];
-      end else if (transfer) begin
-        out_valid <= 1'b0;
+      unload_done <= transfer & port_last;
+      if (port_free) begin
+        skid_valid <= 1'b0;
+      end else if (fifo_read) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
-  msm_clock_gate u_out_gate (
+  // The skid register loads whenever it is empty, so its gate's enable
+  // comes from a register
+  msm_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (fifo_read),
+    .enable      (~skid_valid),
     .test_enable (scan_en),
-    .gated_clk   (out_clk)
+    .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    out_data <= fifo_data[191:0];
+  always_ff @(posedge skid_clk) begin
+    skid_data <= fifo_data[191:0];
+    skid_last <= fifo_data[192];
   end
 
-  assign m_axis_tdata  = out_data;
-  assign m_axis_tlast  = out_last;
-  assign m_axis_tvalid = out_valid & port_open;
+  assign m_axis_tdata  = port_data;
+  assign m_axis_tlast  = port_last;
+  assign m_axis_tvalid = port_valid;
 
 endmodule

@@ -78,3 +78,50 @@ def test_htree_arm_on_another_layer_fails():
     result = check_engine.Result()
     check_engine.check_htree(result, check_engine.htree_wires(routed_def("M4")))
     assert result.failed == 1
+
+
+def stream_def(register_x=4000, through_gate=False):
+    """One input and one output stream port, each with its register."""
+    gate = "ICGx1_ASAP7_75t_R" if through_gate else "AND2x2_ASAP7_75t_R"
+    lines = [
+        "UNITS DISTANCE MICRONS 1000 ;",
+        "COMPONENTS 4 ;",
+        f"    - in_reg DFFHQNx1_ASAP7_75t_R + PLACED ( {register_x} 180000 ) N ;",
+        f"    - in_gate {gate} + PLACED ( 2000 180000 ) N ;",
+        "    - out_reg DFFHQNx1_ASAP7_75t_R + PLACED ( 4000 181000 ) N ;",
+        "    - out_inv INVx1_ASAP7_75t_R + PLACED ( 2000 181000 ) N ;",
+        "END COMPONENTS",
+        "PINS 2 ;",
+        "    - s_axis_tvalid + NET s_axis_tvalid + DIRECTION INPUT + USE SIGNAL",
+        "      + PORT + LAYER M4 ( -34 -9 ) ( 34 9 ) + PLACED ( 34 180000 ) N ;",
+        "    - m_axis_tvalid + NET m_axis_tvalid + DIRECTION OUTPUT + USE SIGNAL",
+        "      + PORT + LAYER M4 ( -34 -9 ) ( 34 9 ) + PLACED ( 34 181000 ) N ;",
+        "END PINS",
+        "NETS 4 ;",
+        "    - s_axis_tvalid ( PIN s_axis_tvalid ) ( in_gate A ) + USE SIGNAL ;",
+        "    - beat ( in_gate Y ) ( in_reg D ) + USE SIGNAL ;",
+        "    - out_q ( out_reg QN ) ( out_inv A ) + USE SIGNAL ;",
+        "    - m_axis_tvalid ( out_inv Y ) ( PIN m_axis_tvalid ) + USE SIGNAL ;",
+        "END NETS",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def stream_failures(text):
+    _, _, pins = check_engine.read_def(text.replace("UNITS", "DIEAREA ( 0 0 ) ( 680238 356940 ) ;\nUNITS"))
+    cells, directions, nets = check_engine.read_netlist(text)
+    result = check_engine.Result()
+    check_engine.check_stream(result, cells, directions, nets, pins)
+    return result.failed
+
+
+def test_stream_registers_beside_their_pins_pass():
+    assert stream_failures(stream_def()) == 0
+
+
+def test_stream_register_moved_east_fails():
+    assert stream_failures(stream_def(register_x=60000)) == 1
+
+
+def test_stream_port_into_a_clock_gate_fails():
+    assert stream_failures(stream_def(through_gate=True)) == 1

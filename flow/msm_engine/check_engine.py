@@ -3,9 +3,10 @@
 # check_engine.py: hold the placed top to its floorplan
 # ---------------------------------------------------------------------
 """Check the placed engine top against its floorplan targets: slice
-rows and orientation, channel widths, the spine, pin edges and the
-routing layer, and, given the routed DEF, the H-tree's layers. Exit 1
-on a failed check and 2 on input it can't read."""
+rows and orientation, channel widths, the spine, pin edges, the stream
+port registers beside their pins and the routing layer, and, given the
+routed DEF, the H-tree's layers. Exit 1 on a failed check and 2 on input
+it can't read."""
 
 import argparse
 import re
@@ -19,6 +20,19 @@ HTREE_NETS = (["htree_trunk", "htree_arm_west", "htree_arm_east"]
               + [f"htree_branch_{index}" for index in range(4)]
               + [f"htree_leaf_{index}" for index in range(4)])
 HTREE_LAYER_SHARE = 0.9
+
+# Stream port registers: a data port's register within 20 um of its pin,
+# the registers behind m_axis_tready beside the 192 output pins, which
+# span about 35 um
+STREAM_PORT = re.compile(r"^(s_axis_|m_axis_)")
+STREAM_REGISTER_UM = 20.0
+STREAM_READY_UM = 50.0
+STREAM_MAX_DEPTH = 16
+REGISTER_MASTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
+GATE_MASTER = re.compile(r"^ICG")
+PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# Output pins of the kit's cells; every other pin is an input
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
 EDGE_PINS = [
     (re.compile(r"^(s_axis_|m_axis_|rst_n$)"), "west"),
     (re.compile(r"^(s_axil_|axil_rst_n$|irq$)"), "north"),
@@ -52,6 +66,106 @@ def read_def(text):
         place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", block)
         pins[name] = None if place is None else (int(place.group(1)) / scale, int(place.group(2)) / scale)
     return die_um, slices, pins
+
+
+def read_netlist(text):
+    """Cells with master and place, pin directions and each net's pins."""
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if units is None:
+        raise ValueError("no UNITS")
+    scale = float(units.group(1))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if section is None:
+        raise ValueError("no COMPONENTS section")
+    cells = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)",
+                             section.group(1), re.M):
+        name, master, x, y = match.groups()
+        cells[name] = (master, int(x) / scale, int(y) / scale)
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    directions = {}
+    for block in section.group(1).split("\n    - ")[1:]:
+        direction = re.search(r"\+ DIRECTION (\w+)", block)
+        directions[block.split()[0]] = direction.group(1) if direction else None
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if section is None:
+        raise ValueError("no NETS section")
+    nets = {}
+    for block in section.group(1).split(";"):
+        name = re.match(r"\s*-\s+(\S+)", block)
+        if name is None:
+            continue
+        head = block.split("+")[0]
+        nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    return cells, directions, nets
+
+
+def stream_registers(port, cells, directions, nets):
+    """Registers that a stream port reaches through logic, or an error."""
+    by_cell = {}
+    for net, terminals in nets.items():
+        for cell, pin in terminals:
+            by_cell.setdefault(cell, []).append((pin, net))
+    port_net = [net for net, terminals in nets.items() if ("PIN", port) in terminals]
+    if len(port_net) != 1:
+        return None, "no net"
+    forward = directions.get(port) == "INPUT"
+    registers = set()
+    frontier = set(port_net)
+    seen = set()
+    for _ in range(STREAM_MAX_DEPTH):
+        following = set()
+        for net in frontier:
+            for cell, pin in nets[net]:
+                if cell == "PIN" or cell in seen or cell not in cells:
+                    continue
+                if (pin in OUTPUT_PINS) == forward:
+                    continue
+                master = cells[cell][0]
+                if PHYSICAL_MASTER.search(master):
+                    continue
+                if GATE_MASTER.search(master):
+                    return None, f"reaches the clock gate {cell}"
+                seen.add(cell)
+                if REGISTER_MASTER.search(master):
+                    registers.add(cell)
+                    continue
+                for other_pin, other_net in by_cell.get(cell, []):
+                    if (other_pin in OUTPUT_PINS) == forward:
+                        following.add(other_net)
+        frontier = following
+        if not frontier:
+            return registers, None
+    return None, f"logic deeper than {STREAM_MAX_DEPTH} cells"
+
+
+def check_stream(result, cells, directions, nets, pins):
+    ports = sorted(name for name in pins if STREAM_PORT.search(name))
+    result.check(bool(ports), "stream ports found", f"{len(ports)} ports")
+    worst = (0.0, "")
+    for port in ports:
+        if pins[port] is None:
+            continue
+        registers, error = stream_registers(port, cells, directions, nets)
+        if error:
+            result.check(False, f"{port} reaches registers only", error)
+            continue
+        if not registers:
+            result.check(False, f"{port} reaches a register")
+            continue
+        limit = STREAM_READY_UM if port == "m_axis_tready" else STREAM_REGISTER_UM
+        px, py = pins[port]
+        for register in registers:
+            _, x, y = cells[register]
+            distance = abs(x - px) + abs(y - py)
+            if distance > limit:
+                result.check(False, f"{port} register within {limit} um of its pin",
+                             f"{register} at {distance:.1f} um")
+            elif distance / limit > worst[0]:
+                worst = (distance / limit, f"{register} at {distance:.1f} um from {port}")
+    result.check(True, "stream port registers checked", f"closest to its limit: {worst[1] or 'none'}")
 
 
 def edge_of(point, die):
@@ -183,6 +297,12 @@ def main():
         return 2
 
     result = check(die, slices, pins, (float(size.group(1)), float(size.group(2))), layer.group(1))
+    try:
+        cells, directions, nets = read_netlist(args.def_path.read_text())
+    except (OSError, ValueError) as error:
+        print(f"FAIL  input: {error}")
+        return 2
+    check_stream(result, cells, directions, nets, pins)
     if args.routed_def:
         try:
             wires = htree_wires(args.routed_def.read_text())

@@ -64,9 +64,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT     = 100
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/msm_engine/place_repair.tcl
 
-# The top's chains are stitched once the cells have places, grouped by
-# clock gate so that few links cross between branches of the tree.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/msm_engine/scan_stitch.tcl
+# The stream port registers are moved back beside their pins, and the
+# top's chains are then stitched by location, grouped by clock gate so
+# that few links cross between branches of the tree.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/msm_engine/global_place_post.tcl
 
 # =====================================================================
 # Reports

@@ -84,7 +84,7 @@ engine-floorplan: engine-synth engine-abstract
 ENGINE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SLICE_ABSTRACT)/msm_slice.lef
 ENGINE_PLACE_INPUTS = $(ENGINE_STAMPS)/floorplan.sha \
   $(addprefix $(ENGINE_SCRIPTS)/,place_repair.tcl report.tcl layer_rc.tcl image.tcl \
-    scan_stitch.tcl) \
+    global_place_post.tcl stream_ports.tcl scan_stitch.tcl) \
   flow/place_checks.tcl
 ENGINE_PLACE_CMD = \
   $(ENGINE_ORFS_MAKE) do-place && \

@@ -8,6 +8,11 @@
 # legalization between them gave back.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Detailed placement's wire-length pass draws some stream port
+# registers up to 35 um east again, so they are moved back to their
+# pins, and the legalizations below place them.
+source [file join $::env(PROJECT_ROOT) flow msm_engine stream_ports.tcl]
+
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin 20
 detailed_placement

@@ -27,14 +27,22 @@ include tests/unit/engine.mk
 # Each step stops make on a failure. The flow runs at full size through
 # detailed routing and GDS at both levels, the last netlists are proved
 # equal to the RTL, and the sign-off command judges the sources and the
-# placed layouts' constraints.
+# placed layouts' constraints. The function checks of both levels run
+# beside the flow. The top's layout needs the routed slice's views, so
+# only the top's synthesis runs beside the slice's layout.
 SIGNOFF      ?= signoff
 SIGNOFF_OUT  := $(BUILD)/signoff
 SIGNOFF_FUNC ?= lock,design,bench,coverage,mutants
+CHECK_JOBS   ?= 4
 
-.PHONY: check check-model check-units check-function check-flow check-early engine-check
+.PHONY: check check-model check-units check-function check-function-slice \
+        check-function-engine check-flow check-early engine-check
 
-check: check-model check-units check-function check-flow check-early
+check: check-model check-units
+	$(SIGNOFF) lock
+	$(MAKE) --no-print-directory -j $(CHECK_JOBS) --output-sync=target \
+	  check-function-slice check-function-engine check-flow
+	$(MAKE) --no-print-directory check-early
 	@echo "check: 5 passed, 0 failed"
 
 check-model:
@@ -42,10 +50,13 @@ check-model:
 
 check-units: slice-lint engine-lint slice-test engine-smoke sim-four-state
 
-check-function:
-	$(SIGNOFF) lock
+check-function: check-function-slice check-function-engine
+
+check-function-slice:
 	$(SIGNOFF) run signoff/msm_slice.toml --only $(SIGNOFF_FUNC) -j $(THREADS) \
 	  --out $(SIGNOFF_OUT)/msm_slice.function
+
+check-function-engine:
 	$(SIGNOFF) run signoff/msm_engine.toml --only $(SIGNOFF_FUNC) -j $(THREADS) \
 	  --out $(SIGNOFF_OUT)/msm_engine.function
 
@@ -59,7 +70,8 @@ check-flow: slice-check engine-check slice-final engine-final
 	  --routed-def $(ENGINE)/final/6_final.def
 	$(MAKE) --no-print-directory slice-equiv engine-equiv-chain
 
-check-early: check-flow
+# Run after check-flow, which writes both placed DEFs
+check-early:
 	$(SIGNOFF) run signoff/msm_slice.toml --early $(SLICE_PLACE)/msm_slice.def -j $(THREADS)
 	$(SIGNOFF) run signoff/msm_engine.toml --early $(ENGINE)/place/msm_engine.def -j $(THREADS)
 

@@ -291,11 +291,15 @@ PENDING         := signoff/pending
 
 .PHONY: signoff signoff-slice signoff-engine signoff-flat signoff-shares signoff-scan
 
+# SIGNOFF_ARGS takes --release and --record for a release run
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_ARGS ?=
+
 signoff-slice: slice-final
-	$(SIGNOFF) run signoff/msm_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/msm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-engine: engine-final
-	$(SIGNOFF) run signoff/msm_engine.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/msm_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-flat:
 	$(call flat_timing_run,func,SS,$(SLOW_LIBS),$(FLAT_TOP_OUT),$(FLAT_SLICE_OUT),$(FLAT_DIR))

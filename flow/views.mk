@@ -1,0 +1,299 @@
+# ---------------------------------------------------------------------
+# views.mk: hand-off views of both levels and routed pictures
+# ---------------------------------------------------------------------
+# Included by the Makefile after flow/msm_engine/engine.mk. The views
+# are written from the routed databases and sign-off's parasitics as
+# they stand. No stage is rebuilt, and a missing input stops the
+# target before anything is written.
+
+VIEWS_DIR         ?= $(CURDIR)/$(BUILD)/views
+VIEWS_SPEF_SLICE  ?= $(CURDIR)/$(SIGNOFF_OUT)/msm_slice/parasitics
+VIEWS_SPEF_ENGINE ?= $(CURDIR)/$(SIGNOFF_OUT)/msm_engine/parasitics
+VIEWS_PYTHON      ?= $(or $(PYTHON_EXE),$(PYTHON))
+VIEWS_LOGS         = $(VIEWS_DIR)/logs
+VIEWS_WORK         = $(VIEWS_DIR)/work
+
+# One run name for all that a call of make writes
+ifndef VIEWS_RUN
+VIEWS_RUN := views-$(shell date -u +%Y%m%dT%H%M%SZ)
+endif
+
+.PHONY: views views-start views-inputs views-sdc views-gds views-physical views-liberty \
+        views-spef views-check pictures
+
+# =====================================================================
+# Inputs
+# =====================================================================
+VIEWS_SLICE_DB    = $(SLICE_RESULTS)/6_final.odb
+VIEWS_SLICE_DEF   = $(SLICE_RESULTS)/6_final.def
+VIEWS_SLICE_GDS   = $(SLICE_RESULTS)/6_final.gds
+VIEWS_ENGINE_DB   = $(ENGINE_RESULTS)/6_final.odb
+VIEWS_ENGINE_DEF  = $(ENGINE_RESULTS)/6_final.def
+VIEWS_ENGINE_GDS  = $(ENGINE_RESULTS)/6_final.gds
+
+# Sign-off extracts every corner of the kit, SS, TT and FF.
+VIEWS_CORNERS    := SS TT FF
+views_libs        = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter FF,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+
+VIEWS_INPUTS = $(VIEWS_SLICE_DB) $(VIEWS_SLICE_DEF) $(VIEWS_SLICE_GDS) \
+  $(VIEWS_ENGINE_DB) $(VIEWS_ENGINE_DEF) $(VIEWS_ENGINE_GDS) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SPEF_SLICE)/$(corner).spef $(VIEWS_SPEF_ENGINE)/$(corner).spef)
+
+# Physical-only cells, the SRAM that the kit gives without a layout,
+# and the layers of the engine's supply pins
+VIEWS_PHYSICAL      := TAPCELL* FILLER* DECAP*
+VIEWS_NO_LAYOUT     := fakeram_256x64
+VIEWS_ENGINE_SUPPLY := M8 M9
+
+# $(call views_session,STEP,SETTINGS,SCRIPT)
+views_session = $(2) $(PNR_RUN) $(3) > $(VIEWS_LOGS)/$(1).log 2>&1 || \
+  { tail -n 15 $(VIEWS_LOGS)/$(1).log; echo "views: $(1) failed, see $(VIEWS_LOGS)/$(1).log"; exit 1; }
+
+# $(call views_script,STEP,ARGUMENTS)
+views_script = $(VIEWS_PYTHON) scripts/views.py $(2) > $(VIEWS_LOGS)/$(1).log 2>&1; \
+  status=$$?; cat $(VIEWS_LOGS)/$(1).log; \
+  if [ $$status -ne 0 ]; then echo "views: $(1) failed"; exit 1; fi
+
+# $(call views_record,STEP,ENTRIES)
+views_record = $(VIEWS_PYTHON) scripts/views.py record --dir $(VIEWS_DIR) --step $(1) \
+  --run $(VIEWS_RUN) $(2)
+
+# A fresh run leaves no earlier view, record or manifest behind.
+views-start:
+	rm -f $(VIEWS_DIR)/MANIFEST.csv $(VIEWS_LOGS)/*.json \
+	  $(addprefix $(VIEWS_DIR)/msm_*.,gds lef v lib spef sdc txt)
+
+views-inputs:
+	@missing=""; \
+	for file in $(VIEWS_INPUTS); do test -f $$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then \
+	  echo "views: missing inputs:"; for file in $$missing; do echo "  $$file"; done; \
+	  echo "views: route both levels and run the sign-off command first; this target rebuilds nothing"; \
+	  exit 1; \
+	fi
+	@mkdir -p $(VIEWS_LOGS) $(VIEWS_WORK)
+
+# =====================================================================
+# SDC by mode
+# =====================================================================
+# Each mode's file as sign-off reads it, with the constraints that it
+# sources inline, read once on its routed level at SS. The timing views
+# take the flow's constraints without set_driving_cell.
+VIEWS_SDC_NOTE = port budgets count from at_mean_arrival of /opt/signoff/sdc.tcl that it sources
+
+# $(call views_sdc_read,LEVEL,MODE,DB)
+views_sdc_read = $(call views_session,sdc_$(1)_$(2)_read, \
+  VIEWS_LIBS='$(SLOW_LIBS)' VIEWS_DB=$(3) VIEWS_SDC=$(VIEWS_DIR)/$(1)_$(2).sdc, \
+  flow/views/read_sdc.tcl)
+
+views-sdc: views-inputs
+	$(call views_script,sdc_msm_slice_func,sdc --mode-file constraints/msm_slice_func.sdc \
+	  --out $(VIEWS_DIR)/msm_slice_func.sdc)
+	$(call views_script,sdc_msm_slice_shift,sdc --mode-file constraints/msm_slice_shift.sdc \
+	  --out $(VIEWS_DIR)/msm_slice_shift.sdc)
+	$(call views_script,sdc_msm_engine_func,sdc --mode-file constraints/msm_engine_func.sdc \
+	  --out $(VIEWS_DIR)/msm_engine_func.sdc)
+	$(call views_script,sdc_msm_engine_shift,sdc --mode-file constraints/msm_engine_shift.sdc \
+	  --out $(VIEWS_DIR)/msm_engine_shift.sdc)
+	$(call views_script,sdc_msm_slice_model,sdc --mode-file constraints/msm_slice.sdc \
+	  --drop set_driving_cell --out $(VIEWS_WORK)/msm_slice_model.sdc)
+	$(call views_script,sdc_msm_engine_model,sdc --mode-file constraints/msm_engine.sdc \
+	  --drop set_driving_cell --out $(VIEWS_WORK)/msm_engine_model.sdc)
+	$(call views_sdc_read,msm_slice,func,$(VIEWS_SLICE_DB))
+	$(call views_sdc_read,msm_slice,shift,$(VIEWS_SLICE_DB))
+	$(call views_sdc_read,msm_engine,func,$(VIEWS_ENGINE_DB))
+	$(call views_sdc_read,msm_engine,shift,$(VIEWS_ENGINE_DB))
+	$(call views_record,sdc, \
+	  --entry msm_slice_func.sdc msm_slice sdc func constraints/msm_slice_func.sdc constraints/msm_slice.sdc \
+	  --entry msm_slice_shift.sdc msm_slice sdc shift constraints/msm_slice_shift.sdc constraints/msm_slice.sdc \
+	  --entry msm_engine_func.sdc msm_engine sdc func constraints/msm_engine_func.sdc constraints/msm_engine.sdc \
+	  --entry msm_engine_shift.sdc msm_engine sdc shift constraints/msm_engine_shift.sdc constraints/msm_engine.sdc \
+	  --note msm_engine_func.sdc "$(VIEWS_SDC_NOTE)" \
+	  --note msm_engine_shift.sdc "$(VIEWS_SDC_NOTE)" \
+	  --note msm_slice_func.sdc "$(VIEWS_SDC_NOTE)" \
+	  --note msm_slice_shift.sdc "$(VIEWS_SDC_NOTE)")
+
+# =====================================================================
+# GDS
+# =====================================================================
+# The flow merges the slices' layout into the engine's GDS. The check
+# merges it only where that copy is missing, and fails where it
+# differs from the slice's own GDS.
+views-gds: views-inputs
+	$(call views_script,gds_msm_slice,gds --top msm_slice --gds $(VIEWS_SLICE_GDS) \
+	  --out $(VIEWS_DIR)/msm_slice.gds --empty $(VIEWS_NO_LAYOUT))
+	$(call views_script,gds_msm_engine,gds --top msm_engine --gds $(VIEWS_ENGINE_GDS) \
+	  --out $(VIEWS_DIR)/msm_engine.gds --macro msm_slice $(VIEWS_SLICE_GDS) --empty $(VIEWS_NO_LAYOUT))
+	$(call views_record,gds, \
+	  --entry msm_slice.gds msm_slice gds - $(VIEWS_SLICE_GDS) \
+	  --entry msm_engine.gds msm_engine gds - $(VIEWS_ENGINE_GDS) $(VIEWS_SLICE_GDS) \
+	  --note msm_slice.gds "$(VIEWS_NO_LAYOUT) is an empty cell: the kit gives it as LEF and Liberty only" \
+	  --note msm_engine.gds "slice layout merged in; $(VIEWS_NO_LAYOUT) is an empty cell: the kit gives it as LEF and Liberty only")
+
+# =====================================================================
+# LEF and netlists
+# =====================================================================
+# $(call views_physical_run,LEVEL,DB)
+views_physical_run = $(call views_session,physical_$(1), \
+  VIEWS_DB=$(2) VIEWS_LEF=$(VIEWS_DIR)/$(1).lef VIEWS_PHYSICAL='$(VIEWS_PHYSICAL)' \
+  VIEWS_NETLIST=$(VIEWS_DIR)/$(1).v VIEWS_NETLIST_PHYSICAL=$(VIEWS_DIR)/$(1)_physical.v, \
+  flow/views/physical.tcl)
+
+views-physical: views-inputs
+	$(call views_physical_run,msm_slice,$(VIEWS_SLICE_DB))
+	$(call views_script,lef_msm_slice,lef --lef $(VIEWS_DIR)/msm_slice.lef --def $(VIEWS_SLICE_DEF))
+	$(call views_physical_run,msm_engine,$(VIEWS_ENGINE_DB))
+	$(call views_script,lef_msm_engine,lef --lef $(VIEWS_DIR)/msm_engine.lef --def $(VIEWS_ENGINE_DEF) \
+	  --power-layers $(VIEWS_ENGINE_SUPPLY))
+	$(call views_record,physical, \
+	  --entry msm_slice.lef msm_slice lef - $(VIEWS_SLICE_DB) \
+	  --entry msm_slice.v msm_slice netlist - $(VIEWS_SLICE_DB) \
+	  --entry msm_slice_physical.v msm_slice netlist_physical - $(VIEWS_SLICE_DB) \
+	  --entry msm_engine.lef msm_engine lef - $(VIEWS_ENGINE_DB) \
+	  --entry msm_engine.v msm_engine netlist - $(VIEWS_ENGINE_DB) \
+	  --entry msm_engine_physical.v msm_engine netlist_physical - $(VIEWS_ENGINE_DB) \
+	  --note msm_slice.v "without $(VIEWS_PHYSICAL)" --note msm_engine.v "without $(VIEWS_PHYSICAL)" \
+	  --note msm_slice_physical.v "with $(VIEWS_PHYSICAL)" --note msm_engine_physical.v "with $(VIEWS_PHYSICAL)")
+
+# =====================================================================
+# Liberty
+# =====================================================================
+# One corner a session. The engine's view is written from the flat
+# engine by default, both netlists with sign-off's SPEF of each level.
+# With VIEWS_ENGINE_TIMING = hierarchical it is written from the routed
+# top, which times the slices as hard macros by their own views. On the
+# layouts of run 011 that view put the top's clock 2.1 ps (SS) later
+# than flat timing does, all of it at the H-tree buffers that drive the
+# slices' clk pins, and its stream port arcs missed flat timing's by up
+# to 3.6 ps.
+VIEWS_ENGINE_TIMING ?= flat
+
+# $(call views_model_run,LEVEL,CORNER,LIBS,DESIGN,SPEF)
+views_model_run = $(call views_session,liberty_$(1)_$(2), \
+  VIEWS_LIBS='$(3)' $(4) VIEWS_SPEF=$(5) VIEWS_SDC=$(VIEWS_WORK)/$(1)_model.sdc \
+  VIEWS_CELL=$(1) VIEWS_LIBRARY=$(1)_$(2) VIEWS_LIB=$(VIEWS_DIR)/$(1)_$(2).lib \
+  VIEWS_ANNOTATION=$(VIEWS_WORK)/$(1)_$(2).annotation.rpt, \
+  flow/views/timing_model.tcl)
+
+ifeq ($(VIEWS_ENGINE_TIMING),flat)
+views_engine_libs   = $(call views_libs,$(1))
+views_engine_design = VIEWS_NETLISTS='$(VIEWS_DIR)/msm_engine.v $(VIEWS_DIR)/msm_slice.v' \
+  VIEWS_SLICE_SPEF=$(VIEWS_SPEF_SLICE)/$(1).spef
+views_engine_note   = written from the flat engine: both netlists with sign-off's SPEF of each level
+views_engine_source = $(VIEWS_DIR)/msm_engine.v $(VIEWS_DIR)/msm_slice.v \
+  $(VIEWS_SPEF_ENGINE)/$(1).spef $(VIEWS_SPEF_SLICE)/$(1).spef
+else
+views_engine_libs   = $(call views_libs,$(1)) $(VIEWS_DIR)/msm_slice_$(1).lib
+views_engine_design = VIEWS_DB=$(VIEWS_ENGINE_DB)
+views_engine_note   = slices timed inside as hard macros by msm_slice_$(1).lib and not flat
+views_engine_source = $(VIEWS_ENGINE_DB) $(VIEWS_SPEF_ENGINE)/$(1).spef $(VIEWS_DIR)/msm_slice_$(1).lib
+endif
+
+views-liberty: views-sdc views-physical
+	$(call views_model_run,msm_slice,SS,$(SLOW_LIBS),VIEWS_DB=$(VIEWS_SLICE_DB),$(VIEWS_SPEF_SLICE)/SS.spef)
+	$(call views_model_run,msm_slice,TT,$(TYPICAL_LIBS),VIEWS_DB=$(VIEWS_SLICE_DB),$(VIEWS_SPEF_SLICE)/TT.spef)
+	$(call views_model_run,msm_slice,FF,$(FAST_LIBS),VIEWS_DB=$(VIEWS_SLICE_DB),$(VIEWS_SPEF_SLICE)/FF.spef)
+	$(call views_model_run,msm_engine,SS,$(call views_engine_libs,SS),$(call views_engine_design,SS),$(VIEWS_SPEF_ENGINE)/SS.spef)
+	$(call views_model_run,msm_engine,TT,$(call views_engine_libs,TT),$(call views_engine_design,TT),$(VIEWS_SPEF_ENGINE)/TT.spef)
+	$(call views_model_run,msm_engine,FF,$(call views_engine_libs,FF),$(call views_engine_design,FF),$(VIEWS_SPEF_ENGINE)/FF.spef)
+	$(call views_record,liberty, \
+	  $(foreach corner,$(VIEWS_CORNERS), \
+	    --entry msm_slice_$(corner).lib msm_slice liberty $(corner) $(VIEWS_SLICE_DB) \
+	      $(VIEWS_SPEF_SLICE)/$(corner).spef constraints/msm_slice.sdc \
+	    --entry msm_engine_$(corner).lib msm_engine liberty $(corner) \
+	      $(call views_engine_source,$(corner)) constraints/msm_engine.sdc \
+	    --note msm_engine_$(corner).lib "$(call views_engine_note,$(corner))"))
+
+# =====================================================================
+# SPEF
+# =====================================================================
+# Only sign-off's extraction counts, so the flow's own is never taken.
+views-spef: views-inputs
+	$(call views_script,spef_msm_slice,spef --level msm_slice --source-dir $(VIEWS_SPEF_SLICE) \
+	  --out-dir $(VIEWS_DIR) --corners $(VIEWS_CORNERS))
+	$(call views_script,spef_msm_engine,spef --level msm_engine --source-dir $(VIEWS_SPEF_ENGINE) \
+	  --out-dir $(VIEWS_DIR) --corners $(VIEWS_CORNERS))
+	$(call views_record,spef, \
+	  $(foreach corner,$(VIEWS_CORNERS), \
+	    --entry msm_slice_$(corner).spef msm_slice spef $(corner) $(VIEWS_SPEF_SLICE)/$(corner).spef \
+	    --entry msm_engine_$(corner).spef msm_engine spef $(corner) $(VIEWS_SPEF_ENGINE)/$(corner).spef))
+
+# =====================================================================
+# Engine Liberty against flat timing
+# =====================================================================
+# The stream ports' arcs at SS and FF, from the flat engine and from a
+# harness around the Liberty cell, with port delays of 0 and no
+# uncertainty. Both read the SDC that the views were written from,
+# without set_driving_cell, because a Liberty pin gives a port's driver
+# a lumped load without the wire's resistance. Behind the flow's BUFx4
+# that alone put s_axis_tlast 2.8 ps off flat timing on the layouts of
+# run 011.
+VIEWS_CHECK_CORNERS := SS FF
+VIEWS_CHECK_PORTS   := s_axis_* m_axis_*
+VIEWS_CHECK_SDC     ?= $(VIEWS_WORK)/msm_engine_model.sdc
+VIEWS_CHECK_PS      ?= 2
+VIEWS_CHECK_TABLE    = $(VIEWS_DIR)/msm_engine_liberty_vs_flat.txt
+
+# $(call views_arcs_run,KIND,CORNER,SETTINGS)
+views_arcs_run = $(call views_session,arcs_$(1)_$(2), \
+  VIEWS_KIND=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(VIEWS_CHECK_SDC) \
+  VIEWS_PORTS='$(VIEWS_CHECK_PORTS)' VIEWS_ARCS=$(VIEWS_WORK)/arcs_$(1)_$(2).txt $(3), \
+  flow/views/port_arcs.tcl)
+
+# $(call views_flat,CORNER) and $(call views_harness,CORNER)
+views_flat = VIEWS_LIBS='$(call views_libs,$(1))' \
+  VIEWS_NETLISTS='$(VIEWS_DIR)/msm_engine.v $(VIEWS_DIR)/msm_slice.v' \
+  VIEWS_TOP_SPEF=$(VIEWS_DIR)/msm_engine_$(1).spef VIEWS_SLICE_SPEF=$(VIEWS_DIR)/msm_slice_$(1).spef
+views_harness = VIEWS_LIBS='$(call views_libs,$(1)) $(VIEWS_DIR)/msm_engine_$(1).lib' \
+  VIEWS_TOP=msm_engine_harness VIEWS_NETLISTS=$(VIEWS_WORK)/msm_engine_harness.v
+
+views-check: views-liberty views-physical views-spef
+	$(call views_script,harness,wrapper --netlist $(VIEWS_DIR)/msm_engine.v --module msm_engine \
+	  --out $(VIEWS_WORK)/msm_engine_harness.v)
+	$(call views_arcs_run,flat,SS,$(call views_flat,SS))
+	$(call views_arcs_run,flat,FF,$(call views_flat,FF))
+	$(call views_arcs_run,model,SS,$(call views_harness,SS))
+	$(call views_arcs_run,model,FF,$(call views_harness,FF))
+	$(PYTHON) scripts/liberty_vs_flat.py --limit $(VIEWS_CHECK_PS) --table $(VIEWS_CHECK_TABLE) \
+	  $(foreach corner,$(VIEWS_CHECK_CORNERS),--check $(corner) $(VIEWS_DIR)/msm_engine_$(corner).lib \
+	    $(VIEWS_WORK)/arcs_flat_$(corner).txt $(VIEWS_WORK)/arcs_model_$(corner).txt) \
+	  > $(VIEWS_LOGS)/liberty_vs_flat.log 2>&1; \
+	  status=$$?; cat $(VIEWS_LOGS)/liberty_vs_flat.log; \
+	  if [ $$status -ne 0 ]; then echo "views: the engine's Liberty fails against flat timing"; exit 1; fi
+	$(call views_record,check, \
+	  --entry $(notdir $(VIEWS_CHECK_TABLE)) msm_engine check "$(VIEWS_CHECK_CORNERS)" \
+	    $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_DIR)/msm_engine_$(corner).lib) \
+	  --note $(notdir $(VIEWS_CHECK_TABLE)) \
+	    "stream port arcs of the Liberty view against the flat engine within $(VIEWS_CHECK_PS) ps")
+
+# =====================================================================
+# Hand-off set
+# =====================================================================
+.NOTPARALLEL: views
+views: views-inputs views-start views-sdc views-gds views-physical views-liberty views-spef \
+       views-check
+	$(VIEWS_PYTHON) scripts/views.py manifest --dir $(VIEWS_DIR)
+
+# =====================================================================
+# Pictures of the routed levels
+# =====================================================================
+# Drawn by openroad from the routed DEFs, since the router's databases
+# are not read by it.
+PICTURES_DIR      ?= doc/images
+PICTURES_LOGS     ?= $(CURDIR)/$(BUILD)/pictures
+PICTURE_SLICE_LEF ?= $(SLICE_ABSTRACT)/msm_slice.lef
+
+# $(call picture_run,LEVEL,LEFS,DEF)
+picture_run = QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(2)' IMAGE_DEF=$(3) \
+  IMAGE_OUT=$(PICTURES_DIR)/$(1)_routed.png \
+  openroad -exit -no_init $(ENGINE_SCRIPTS)/picture_routed.tcl > $(PICTURES_LOGS)/$(1).log 2>&1 || \
+  { tail -n 15 $(PICTURES_LOGS)/$(1).log; echo "pictures: $(1) failed"; exit 1; }
+
+pictures:
+	@for file in $(VIEWS_SLICE_DEF) $(VIEWS_ENGINE_DEF) $(PICTURE_SLICE_LEF); do \
+	  test -f $$file || { echo "pictures: missing $$file; this target rebuilds nothing"; exit 1; }; \
+	done
+	mkdir -p $(PICTURES_DIR) $(PICTURES_LOGS)
+	$(call picture_run,msm_slice,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF),$(VIEWS_SLICE_DEF))
+	$(call picture_run,msm_engine,$(TECH_LEF) $(CELL_LEFS) $(PICTURE_SLICE_LEF),$(VIEWS_ENGINE_DEF))
+	@ls -l $(PICTURES_DIR)/msm_slice_routed.png $(PICTURES_DIR)/msm_engine_routed.png

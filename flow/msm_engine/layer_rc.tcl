@@ -6,3 +6,6 @@
 # platform's extraction rules at minimum width.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Extraction rules of the final report, scaled toward sign-off's
+source [file join [file dirname [info script]] extract_rc.tcl]

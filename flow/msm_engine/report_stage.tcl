@@ -26,7 +26,8 @@ switch $::env(PARASITICS) {
     estimate_parasitics -global_routing
   }
   extracted {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    source [file join [file dirname [info script]] extract_rc.tcl]
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out/msm_engine.spef
     read_spef -corner slow $out/msm_engine.spef
     read_spef -corner fast $out/msm_engine.spef

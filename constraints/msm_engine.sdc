@@ -124,3 +124,12 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$outside      -max 300 [get_ports scan_out*]
   set_output_delay {*}$outside      -min 0   [get_ports scan_out*]
 }
+
+# Shift mode counts the register port's minimum delays from clk, whose
+# registers are clocked about 20 ps before the axil_clk registers. The
+# flow holds the register port to both, so that its hold repair covers
+# both sign-off modes.
+if {$sdc_mode eq "flow"} {
+  set_input_delay  {*}$outside -min 0 -add_delay $axil_inputs
+  set_output_delay {*}$outside -min 0 -add_delay $axil_outputs
+}

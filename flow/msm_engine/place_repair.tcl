@@ -8,9 +8,9 @@
 # legalization between them gave back.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Detailed placement's wire-length pass draws some stream port
-# registers up to 35 um east again, so they are moved back to their
-# pins, and the legalizations below place them.
+# Detailed placement's wire-length pass and the setup repair draw some
+# stream port registers 35 to 47 um east again, so they are moved back
+# to their pins before and after the repair.
 source [file join $::env(PROJECT_ROOT) flow msm_engine stream_ports.tcl]
 
 estimate_parasitics -placement
@@ -20,6 +20,11 @@ check_placement
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+source [file join $::env(PROJECT_ROOT) flow msm_engine stream_ports.tcl]
 detailed_placement
 check_placement
 estimate_parasitics -placement

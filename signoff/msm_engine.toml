@@ -42,6 +42,16 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # =====================================================================
+# Power
+# =====================================================================
+# The top's power and drop count each slice at its own sign-off power
+# (97.8 mW at the workload, run 011), which its Liberty view does not
+# carry. Without it the top's drop left the slices' current out and read
+# 0.663%; with it, 1.331% (run 012).
+[power]
+macro_mw.msm_slice = 97.8
+
+# =====================================================================
 # Layout
 # =====================================================================
 # The placed and routed top as the flow leaves it (make engine-final),

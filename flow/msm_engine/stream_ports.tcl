@@ -76,7 +76,7 @@ foreach bterm [$block getBTerms] {
   while {[llength $nets] > 0} {
     incr depth
     if {$depth > $max_depth} {
-      utl::error FLW 971 "$port reaches logic deeper than $max_depth cells before a register."
+      utl::error FLW 975 "$port reaches logic deeper than $max_depth cells before a register."
     }
     set next {}
     foreach net $nets {
@@ -86,7 +86,7 @@ foreach bterm [$block getBTerms] {
         }
         set name [$inst getName]
         if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-          utl::error FLW 972 "$port reaches the clock gate $name."
+          utl::error FLW 976 "$port reaches the clock gate $name."
         }
         # A register reached from a data port takes that port's pin
         if {![dict exists $found $name] || ($data_port && [is_register $inst])} {
@@ -145,4 +145,4 @@ dict for {name point} $place {
   $inst setLocation {*}$point
   $inst setPlacementStatus PLACED
 }
-utl::info FLW 973 "Moved [dict size $place] cells of $port_count stream ports beside their pins."
+utl::info FLW 977 "Moved [dict size $place] cells of $port_count stream ports beside their pins."

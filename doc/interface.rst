@@ -275,7 +275,11 @@ again with new coefficients and no new load. Its sizes are still those
 of the load.
 
 At size 24 x 24 x 24 the time from the START write's acceptance to the
-first potential beat is at most 3,200 clk cycles a term.
+first potential beat is at most 3,200 clk cycles a term. With four
+terms, a charge grid already held and m_axis_tready high, the first
+potential beat is transferred exactly 12,097 clk cycles after the clk
+edge at which the START write takes effect (section 3.2), and the grid's
+1,728 beats follow in 1,728 cycles.
 
 5.2 Refused requests
 --------------------

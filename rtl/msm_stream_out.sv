@@ -257,10 +257,18 @@ module msm_stream_out (
     end
   end
 
+  // tlast is known from reset on, as tvalid is
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_last <= 1'b0;
+    end else if (port_free) begin
+      port_last <= skid_valid ? skid_last : fifo_data[192];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_free) begin
       port_data <= skid_valid ? skid_data : fifo_data[191:0];
-      port_last <= skid_valid ? skid_last : fifo_data[192];
     end
   end
 

@@ -152,11 +152,13 @@ engine-grt: engine-cts
 	@cat $(ENGINE_GRT)/summary.rpt
 
 # Detailed routing starts only from a global route whose overflow and
-# setup WNS at the slow corner are within these bounds. The top routes
-# with the clock-gate enable misses that signoff/pending lists, and CI
-# then judges the routed figures against that list.
+# setup WNS at the slow corner are within these bounds, and CI then
+# judges the routed figures against signoff/pending. With the stream
+# port band at the west end of the spine, global routing left 37 to 78
+# tracks of overflow there on some placements, and detailed routing
+# cleared 78 of them with no violation (run 013), so the bound is 100.
 ENGINE_ROUTE_WNS      ?= -200
-ENGINE_ROUTE_OVERFLOW ?= 10
+ENGINE_ROUTE_OVERFLOW ?= 100
 ENGINE_ROUTE_GATE = awk '$$1 == "overflow" { overflow = $$2 } \
   $$1 == "setup" && $$2 == "WNS" && $$3 == "(slow)" { wns = $$4 } \
   END { if (overflow > $(ENGINE_ROUTE_OVERFLOW) || wns < $(ENGINE_ROUTE_WNS)) { \

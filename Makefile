@@ -128,8 +128,9 @@ SLICE_RESULTS   := $(SLICE_ORFS)/results/asap7/msm_slice/base
 SLICE_PLACE     := $(SLICE)/place
 
 # The platform sets DONT_USE_CELLS with '=', which only the command
-# line overrides.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# line overrides. The stock flow's targets are not ordered for a
+# parallel make, so it runs with one job under make check's -j.
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/msm_slice/config.mk \
   WORK_HOME=$(SLICE_ORFS) FLOW_HOME=$(FLOW_HOME) \
   PROJECT_ROOT=$(CURDIR) SLICE_NETLIST=$(SLICE_NETLIST) \

@@ -54,7 +54,7 @@ engine-abstract: slice-final
 # =====================================================================
 # Engine layout (ORFS)
 # =====================================================================
-ENGINE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ENGINE_ORFS_MAKE = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(ENGINE_SCRIPTS)/config.mk \
   WORK_HOME=$(ENGINE_ORFS) FLOW_HOME=$(FLOW_HOME) \
   PROJECT_ROOT=$(CURDIR) ENGINE_NETLIST=$(ENGINE_NETLIST) \

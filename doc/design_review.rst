@@ -200,3 +200,63 @@ The findings and their fixes are listed in the following table.
      - bench runs ``test=sizes`` (levels of different sizes in
        sequence) and ``test=registers`` (GRID written during a load)
      - pass
+   * - 22
+     - m_axis_tready reached the output register's clock-gate enable and
+       the FIFO's credit counter 120 to 240 um east of its pin, and
+       s_axis_tvalid reached the load logic and the sequencer, so the top
+       missed setup at SS by 0.4 ps and flat timing by 0.7 ps.
+     - high
+     - Every stream port meets a register beside its pin; m_axis_tready
+       reaches only the port registers, a skid register and the
+       unload-done flag; credits return as words leave the FIFO.
+     - floorplan check in CI (registers within 20 um of their pins,
+       50 um behind m_axis_tready, no clock gate behind a stream port);
+       sign-off slack; flat timing; bench throughput
+     - pass: registers at most 14.9 um from their pins, top setup +2.1 ps
+       and hold +5.1 ps, flat setup +7.5 ps and hold +3.8 ps, 3,024
+       cycles a term (run 012)
+   * - 23
+     - With the charge port registered, a beat taken at the edge where a
+       START is accepted would begin a load during the run.
+     - high
+     - A START that meets its conditions first closes the charge port for
+       one cycle, and is accepted only if no beat was taken at that edge.
+     - no bench run places a charge beat at each cycle around a START's
+       decision; ``test=registers`` and ``test=resets`` start levels and
+       loads near each other only at the offsets they happen to give
+     - open: a run that sweeps the beat across the START window is still
+       to be written
+   * - 24
+     - The flow's extraction read the top's paths 4 to 9 ps better than
+       sign-off's, so the routed ECO's aim did not carry over.
+     - medium
+     - Extraction rules scaled per layer toward sign-off's; the ECO keeps
+       setup in hand in its hold repair.
+     - correlation script on the 20 worst endpoints at SS and FF
+     - FF hold within 0.02 ps, pessimistic; SS setup still up to 4.8 ps
+       optimistic, which per-layer factors cannot close (run 012)
+   * - 25
+     - Shift mode counts the AXI4-Lite ports' minimum delays from clk,
+       whose registers are clocked 20 ps before the register file; the
+       flow never timed it, and s_axil_wdata missed hold by 1.5 ps.
+     - medium
+     - The flow holds the register port to both clocks' minimum delays.
+     - sign-off slack, shift mode at SS and FF
+     - pass (run 012)
+   * - 26
+     - The top's power run gave the slices no power, so the top's drop
+       left their current out.
+     - high
+     - Each slice counts at its own sign-off power in the top's
+       configuration.
+     - sign-off ir at the top
+     - pass: 1.331% of 1.5% with 805 mW (run 012)
+   * - 27
+     - The H-tree's clock-gate copies have no partner in the RTL, so the
+       routed top's equivalence proof ended without an answer.
+     - medium
+     - The routed top is proved against the placed netlist, registers
+       paired by name and gate copies allowed, after the placed top is
+       proved against the RTL.
+     - CI equivalence chain
+     - pass: both steps EQUIVALENT (run 012)

@@ -373,6 +373,16 @@ branches               branch points to the four column leaves          M6
 drops                  leaf to the taps above and below, half a spine  M7
 =====================  ==============================================  =========
 
+The script finds its points by query. The clk port's net gives the
+sinks, among which the eight clock pins of hardened blocks are the
+taps; their x positions pair them into the four columns, and the
+midpoints of the columns give the branch points and the root at the
+spine's centre height. A column that does not hold exactly one tap above
+and one below the spine, or a count of taps other than eight, stops the
+script. The buffers stand at row sites nearest the computed points and
+are fixed, so that legalization moves the logic around them. Every
+sink then leaves the port's net, which feeds only the trunk.
+
 Each leaf also drives two buffers of the top's own: one for the
 ungated registers of its column and one for its clock gates. The tree
 builder then builds trees only below these nets, below every clock

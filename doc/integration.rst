@@ -1,0 +1,430 @@
+=================================================================
+MSM grid convolution engine: integration notes
+=================================================================
+
+``msm_engine`` is placed in the chip as a hard block of 680.238 x
+356.940 um in ASAP7. It sits between the anterpolation engine, which
+sends the charge grid on s_axis, and the interpolation engine, which
+takes the potential grid from m_axis. Both streams are 192 bits wide,
+run on clk at 1.5 GHz and cross the block edge without retiming, so
+the neighbours' stream registers must be clocked close to the engine's
+port registers. The host programs the engine over AXI4-Lite on
+axil_clk, which is clk divided by two outside the block. Ports,
+registers and stream behaviour are fixed in the interface
+specification. This document gives what the chip needs around the
+block: pins, clock insertion, port budgets, resets, scan, power,
+layers and views.
+
+The measured figures come from the layout of commit 6b3bb32, which is
+run 013's layout, listed below with the earlier layout of run 011. The
+text names run 011 wherever a figure comes from it.
+
+=============  ==================================================================
+Layout         Origin
+=============  ==================================================================
+6b3bb32        commit 6b3bb32, run 013's layout: the top placed and routed again
+               after the m_axis_tlast port register was given a reset (commit
+               1de0eea), with the slice of run 011; the release run takes it through sign-off
+run 011        commit 1581d8e, both levels through the sign-off command
+=============  ==================================================================
+
+The slice of commit 6b3bb32 has the same layout as that of run 011, so
+the slice's sign-off figures of run 011 hold for it. The top of commit
+6b3bb32 has passed the sign-off command's slack and electrical checks.
+Flat timing of it passed every check except hold at SS in the shift
+mode and with scan_en free, as section 9 describes. The release run's
+verdicts are in the run record of run 013.
+
+1 Outline and pins
+==================
+
+The outline is a rectangle of 680.238 x 356.940 um (242,804 um2, under
+the 245,000 um2 limit). Slices 0 to 3 form the bottom row and slices 4
+to 7 the top row, and the spine between them runs the full width from
+y = 153.384 um to 203.424 um. The signal pins by interface are listed
+below, as read from the PINS section of the routed DEF of commit
+6b3bb32. Positions are measured along the edge from the south-west
+corner.
+
+======================  ==========================  =====  ===============  =====  ==========================
+Interface               Ports                       Edge   Layers (pins)    Pins   Position (um)
+======================  ==========================  =====  ===============  =====  ==========================
+charge stream           s_axis_*                    west   M4 115, M6 80    195    y 172.908 to 192.588
+potential stream        m_axis_*                    west   M4 118, M6 77    195    y 157.456 to 184.428
+AXI4-Lite and irq       s_axil_*, irq               north  M5 59, M7 48     107    x 335.628 to 344.592
+clocks                  clk                         south  M7               1      x 340.112
+\                       axil_clk                    south  M7               1      x 341.136
+resets                  rst_n                       west   M4               1      y 184.332
+\                       axil_rst_n                  north  M5               1      x 342.636
+scan                    scan_en, scan_in, scan_out  east   M4 40, M6 33     73     y 153.900 to 202.896
+======================  ==========================  =====  ===============  =====  ==========================
+
+With the two supply pins the block has 576 pins. The two streams share
+the west edge of the spine from y = 157.5 to 192.6 um and interleave
+between 172.9 and 184.4 um, with rst_n among them. The AXI4-Lite pins
+stand above the middle channel of the top row, and the clock pins at
+the centre of the south edge, midway between two M7 straps.
+
+The clock pins are placed at fixed points. The other signal pins are
+placed by the pin placer inside their edge regions in each build, so
+their positions and layers move between layouts. On the layout of run
+011, for example, rst_n stood at y = 172.908 um and axil_rst_n on M7 at
+x = 339.984 um. The edges and counts were the same. The chip must take
+the pin positions from the abstract LEF of the layout that it
+integrates.
+
+2 Clock insertion
+=================
+
+The neighbours balance their stream and register-port flops to the
+clock arrival at the engine's port registers. The arrivals below are
+propagated late arrivals of the rising edge without derates, on the
+top of commit 6b3bb32 with sign-off's extraction of that layout and
+the slices timed by their Liberty views. Each corner ran in a separate
+session of the router's timer, with the constraints' driving cell
+(BUFx4_ASAP7_75t_L) on clk and axil_clk. The corners are SS (0.63 V,
+100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each cell at min /
+mean / max in ps.
+
+=========================================  ======  =====================  =====================  =====================
+Registers                                  Count   SS                     TT                     FF
+=========================================  ======  =====================  =====================  =====================
+u_stream_in.port_*                         195     528.6 / 530.0 / 531.6  394.0 / 395.4 / 396.8  317.8 / 319.2 / 320.6
+u_stream_out.port_*, skid_*, unload_done   389     528.6 / 543.2 / 568.4  393.8 / 409.6 / 432.0  317.6 / 333.6 / 354.4
+stream registers that the ports reach      391     528.6 / 530.4 / 532.1  393.8 / 395.8 / 397.4  317.6 / 319.6 / 321.3
+u_regs.* (all axil_clk registers)          1,029   565.0 / 570.7 / 576.0  405.6 / 411.1 / 416.8  311.4 / 318.1 / 323.8
+u_regs registers that the ports reach      77      565.0 / 567.9 / 573.2  406.0 / 408.5 / 413.5  312.0 / 315.5 / 320.3
+all clk registers of the top               11,883  515.2 / 548.4 / 579.5  384.0 / 415.4 / 441.0  309.6 / 339.2 / 361.6
+slice clk pins (taps)                      8       232.0 / 237.8 / 243.3  192.2 / 197.2 / 202.0  169.3 / 173.8 / 178.2
+=========================================  ======  =====================  =====================  =====================
+
+The rows "that the ports reach" were found by tracing from the ports
+through combinational cells to the first register. The s_axis inputs
+reach 194 registers of u_stream_in and s_axis_tready comes from one
+(port_ready). m_axis_tready reaches 196 registers of u_stream_out and
+the m_axis outputs come from 194 of them. The 193 skid data
+registers, which no port reaches directly, are clocked 17.3 to 39.8 ps
+after the stream port registers at SS.
+No clock gate lies on a port path.
+
+The port budgets of section 3 count from a register clock pin near the
+mean arrival of the clock's registers, and sign-off's SDC procedures
+take that mean midway between the early and late arrivals. The timer's
+early analysis reads smaller pin capacitances, so it clocks the same
+sinks 21 to 31 ps earlier at SS even without derates. The figures for
+balancing and hold are given below in ps.
+
+=====================================================  ======  ======  ======
+Figure                                                 SS      TT      FF
+=====================================================  ======  ======  ======
+clk, mean of early and late over its 11,883 registers  534.8   405.6   331.5
+axil_clk, mean of early and late over its 1,029        557.9   402.7   312.2
+earliest early arrival, stream port registers          503.5   375.4   303.6
+earliest early arrival, u_regs registers on the ports  541.4   388.9   300.5
+=====================================================  ======  ======  ======
+
+The axil_clk registers are clocked 22.4 ps after the top's clk
+registers at SS and 21.1 ps before them at FF (late means), and flat
+timing reads 25.3 ps at SS. The axil_clk line is built of cells and
+the clk branches mostly of wire, as the design plan, section 6.2,
+explains. A host that balances its AXI4-Lite flops at one corner must
+allow for that shift at the other.
+
+With an ideal edge at the pins instead of the BUFx4 driver, the late
+arrivals of the first table are 8.2 to 8.4 ps earlier at SS, 5.5 to
+5.8 ps at TT and 4.2 to 4.3 ps at FF.
+
+The clock budget allows 640 ps from a clock pin to any sink. Across
+the whole engine, with the slices' registers taken from the
+clock-tree paths of their Liberty views, the rising edge of clk
+arrives between 492.4 ps (earliest early arrival, at a register of
+u_sequencer in the top) and 579.5 ps (latest late arrival) at SS,
+366.9 and 441.0 ps at TT, and 296.5 and 361.6 ps at FF. The latest
+sink of either clock is u_port1.top_pot_data[100] on clk, at 579.5 ps
+at SS, 60.5 ps inside the cap.
+
+Flat timing of the same layout reads both levels' netlists with
+sign-off's extraction of each. It places the latest sink at the same
+register, at 576.5 ps, with a skew of 64.3 ps across the engine. The
+taps lie between 237.8 and 249.2 ps at SS (a spread of 11.4 ps), and
+the top's registers are clocked 11.2 ps after the mean of the slices'
+registers.
+
+3 Port budgets
+==============
+
+The port budgets of the engine's constraints are listed below by mode.
+Each is the share of the cycle that lies outside the block, as input or
+output delay in ps. In the shift mode every port except the clocks is
+timed against clk.
+
+=================================  ====  ==========  =============  ==============
+Ports                              Dir   Clock       Func max/min   Shift max/min
+=================================  ====  ==========  =============  ==============
+s_axis_tdata, tvalid, tlast        in    clk         250 / 0        1,000 / 0
+s_axis_tready                      out   clk         250 / 0        1,000 / 0
+m_axis_tready                      in    clk         300 / 0        1,000 / 0
+m_axis_tdata, tvalid, tlast        out   clk         300 / 0        1,000 / 0
+s_axil_* inputs, axil_rst_n        in    axil_clk    600 / 0        1,000 / 0
+s_axil_* outputs, irq              out   axil_clk    600 / 0        1,000 / 0
+rst_n, scan_en, scan_in            in    clk         300 / 0        1,000 / 0
+scan_out                           out   clk         300 / 0        1,000 / 0
+=================================  ====  ==========  =============  ==============
+
+The clock periods are 666.7 ps (clk) and 1,333.4 ps (axil_clk) in the
+func mode, and 5,000 ps for both in the shift mode, with rising edges
+aligned. Both clocks are created on their ports and timed as one
+synchronous pair without exceptions. The setup uncertainty is 20 ps and
+the hold uncertainty 8 ps. Cell and net delays are derated by 0.95
+(early) and 1.05 (late), the SRAM macros by 0.90 and 1.10. All inputs
+are driven by BUFx4_ASAP7_75t_L and all outputs load 5 fF. scan_en is
+0 by case analysis in the func mode and 1 in the shift mode.
+
+The budgets count from the engine's mean register arrival of the
+port's clock, not from the clock pin. A neighbour whose stream flops
+are clocked at the arrivals of section 2 has the full 250 ps or 300 ps
+for its clock-to-output and the route up to the pin. Any offset
+between its clock and that mean comes out of the budget.
+
+4 Resets
+========
+
+Both resets are synchronous and active low, and each clears its own
+domain only. Their minimum lengths, taken from the interface
+specification, section 6, are listed below.
+
+==========  ========  ==========  =================  ===============================================
+Reset       Clock     Pin         Minimum length     Clears
+==========  ========  ==========  =================  ===============================================
+rst_n       clk       west edge   16 clk cycles      the run, the load, the unload, the latched
+                                                     configuration, every slice's control state
+axil_rst_n  axil_clk  north edge  4 axil_clk cycles  every register, the sticky bits, irq and the
+                                                     AXI4-Lite handshake state
+==========  ========  ==========  =================  ===============================================
+
+The engine has no reset synchronizer. Each reset is sampled as a data
+input of its clock with the budgets of section 3, so the chip must
+drive it from a flop on that clock and keep the clock running while it
+is low. The grid buffers are cleared by neither reset.
+
+No order between the two domains is required. Either can be asserted
+alone: rst_n abandons a run, load or unload and leaves the registers
+and sticky bits as they are, while axil_rst_n returns the registers to
+their reset values and lets the clk domain complete what it has begun.
+At power-on both are asserted for at least their minimum lengths. After
+both are released, the host waits for READY (STATUS bit 4), which rises
+at most 16 clk cycles after rst_n is released, before the first charge
+beat. The cases at the edges of a reset are given in the interface
+specification, sections 6.1 to 6.3.
+
+5 Scan
+======
+
+All flops of both levels are SDFH scan flops with their scan enable on
+scan_en, and the clock gates take scan_en as their test enable. Chain i
+runs from scan_in[i] to scan_out[i]. The chains of commit 6b3bb32,
+traced through the routed netlists of the top and of the slice, are
+listed below.
+
+=======================  ==============  ========  =====  ==========
+Chains                   Ports           Clock     Count  Flops each
+=======================  ==============  ========  =====  ==========
+slice s, chains 0 to 3   [4s] to [4s+3]  clk       32     2,253
+top                      [32] to [34]    clk       3      3,961
+top, register file       [35]            axil_clk  1      1,029
+=======================  ==============  ========  =====  ==========
+
+The 36 chains hold 85,008 flops. On the layout of run 011 the top's
+clk chains held 3,832 flops each, so the lengths follow the layout.
+SDFH has QN only, so the polarity of a chain follows the number of
+flops and inverters on it. All 36 chains of commit 6b3bb32 invert,
+whereas the three top clk chains of run 011 did not. A tester takes
+lengths and polarities from the chain table that the shift check
+writes for the layout in use.
+
+The chains shift at 200 MHz, both clocks at 5,000 ps with rising edges
+aligned, and the scan ports then have 1,000 ps on each side. In
+functional operation scan_en must be held low. Both ends of each
+chain pass an AND with scan_en, so scan_out reads 0 and scan_in is
+ignored while scan_en is low.
+
+The shift simulation (design plan, section 9.2) passed all 36 chains
+of commit 6b3bb32 in 8,114 cycles, and those of run 011 in 7,856
+cycles. It runs without timing. The sign-off command's slack check
+timed the shift mode on the same layout, with a worst setup slack of
+2,746.1 ps at SS and a worst hold slack of 5.6 ps at FF. Flat timing
+of the shift mode misses hold by 1.2 ps at SS on one AXI4-Lite input
+(section 9).
+
+6 Power
+=======
+
+The block has one supply pair, VDD and VSS, and no power domains. The
+grid layers are listed below.
+
+=======  ==========  ===========  ===================================================
+Layer    Width (um)  Pitch (um)   Extent
+=======  ==========  ===========  ===================================================
+M1, M2   0.018       cell rows    rails, slices and the top's rows
+M5       0.120       5.40         top, in the spine and the channels
+M6       0.288       5.40         top, in the spine and the channels
+M7       0.544       10.80        top, in the spine and the channels
+M8       1.600       10.80        the whole engine, to the west and east edges
+M9       1.600       10.80        the whole engine, to the north and south edges
+=======  ==========  ===========  ===================================================
+
+The top's straps up to M7 stop a row halo (1.08 um) short of the
+slices. Inside a slice the rails feed M5 straps at 2.7 um and M6 straps
+at 5.4 um up to its M7 supply pins, and the top's M8 straps reach down
+to those pins. The pitches above are per net, so VDD and VSS straps
+alternate every 5.4 um on M8 and M9.
+
+The supply pins lie on M8 and M9. Each net has 62 vertical M9 straps
+over the full height, pinned along their whole length and at both ends
+(186 pin shapes), with VDD from x = 13.284 to 672.084 um and VSS from
+x = 7.884 to 666.684 um. Each net also has 33 horizontal M8 straps
+that reach the west and east edges (66 pin shapes). The figures are
+the same on commit 6b3bb32 and on run 011.
+
+The static drop limit of 2% a rail is divided into 0.5% in the slice
+and 1.5% in the top. The sign-off command measured the slice's figures
+below on run 011, at 0.70 V with 2.5 mW for each SRAM.
+
+=======  ============================  ======  ================  ==========================
+Level    Sources                       Net     Drop              Worst point
+=======  ============================  ======  ================  ==========================
+slice    its 29 M7 pin shapes a net    VDD     0.317%, 2.22 mV   clkbuf_leaf_84_clk
+\                                      VSS     0.352%, 2.47 mV   clkbuf_leaf_84_clk
+=======  ============================  ======  ================  ==========================
+
+The top's analysis feeds all 186 M9 pin shapes of each net and counts
+each slice at 97.8 mW, sign-off's power figure for the slice, and the
+engine at 805 mW in all. The top's drop on the layout of commit
+6b3bb32 is given in the run record of run 013. On an earlier layout,
+that of pass 6 in run 012, the top read 1.331% on VDD and 1.235% on
+VSS, with the peaks under the slices, whose current crosses the top's
+M8 and M9 straps and vias. The top's earlier figures, 0.589% on run
+011 and 0.663% on that same layout, gave the slices no current and so
+left their drop out.
+
+These figures assume that the chip's supply reaches each M9 strap of
+the engine at its full potential, because the analysis feeds all M9
+pin shapes as ideal sources and models no bump, package or chip grid.
+The chip's grid must bring the supply onto all 62 straps of each net,
+and the drop in the chip's grid adds to the engine's.
+
+7 Routing layers
+================
+
+The layers of each level are listed below. The limits are those of the
+specification, which the sign-off command checks.
+
+======  ==================================  ======================================
+Level   Signals                             Supply
+======  ==================================  ======================================
+slice   M1 to M6                            M1 and M2 rails, M5 and M6 straps,
+                                            pins on M7
+top     M1 to M7, the H-tree on M6 and M7   M1, M2 and M5 to M7 in the spine and
+                                            channels, M8 and M9 over the whole engine
+======  ==================================  ======================================
+
+On run 011 the routing check found no signal net above M7 and no
+supply above M9, and the top used 22,941 um of M7 out of 841,018 um of
+signal wire. The top of commit 6b3bb32 routes signals on M1 to M7
+only.
+
+The chip may route nothing over the engine on M1 to M9. M8 and M9 carry
+the engine's supply straps over its whole area, and the abstract LEF
+obstructs M1 to M9 over the full outline. This was checked by writing
+the abstract of the top of commit 6b3bb32. Chip signals go around the
+block. The Pad layer above M9 is left free, and the supply can come
+down from it through V9 onto the M9 straps.
+
+8 Views and corners
+===================
+
+``make views`` writes the hand-off set of both levels from the routed
+databases and sign-off's parasitics as they stand. It rebuilds nothing
+and stops before writing if an input is missing. The files are listed
+below.
+
+=============================================  ===============================================
+Files                                          Content
+=============================================  ===============================================
+msm_engine.gds, msm_slice.gds                  layout, the slices merged into the engine
+msm_engine.lef, msm_slice.lef                  abstracts, the engine's supply pins on M8, M9
+msm_engine.v, msm_slice.v                      netlists without tap, filler and decap cells
+msm_engine_physical.v, msm_slice_physical.v    netlists with them
+msm_engine_{SS,TT,FF}.lib, msm_slice_*.lib     timing views, one corner each
+msm_engine_{SS,TT,FF}.spef, msm_slice_*.spef   sign-off's extraction, one file a corner
+msm_engine_{func,shift}.sdc, msm_slice_*.sdc   constraints by mode
+msm_engine_liberty_vs_flat.txt                 the engine's stream port arcs at SS and FF
+                                               against flat timing, within 2 ps
+MANIFEST.csv                                   each file with its level, view, corner or
+                                               mode, sha256, commit, run, sources and notes
+=============================================  ===============================================
+
+The engine's Liberty views are written from the flat engine, both
+netlists with sign-off's SPEF of each level. With VIEWS_ENGINE_TIMING
+set to hierarchical they come from the routed top with the slices as
+macros. On run 011 that view put the top's clock 2.1 ps later at SS
+and its stream port arcs up to 3.6 ps off flat timing. The timing views
+are written from the constraints without their set_driving_cell lines.
+
+The mode SDCs hold the engine's constraints inline, but they still
+source sign-off's SDC script and call its procedure at_mean_arrival
+for the port budgets. That call returns the clock with a -reference_pin at the
+register clock pin nearest the mean arrival. An integrator must
+replace the source line and the two calls, for example by naming a
+reference pin or by adding the arrivals of section 2 to the delays.
+
+On run 011 and on commit 6b3bb32 sign-off's three SPEF corners are
+one extraction with the kit's rules, so the copies have the same
+content, and the manifest notes it. The SRAM fakeram_256x64 is an
+empty cell in both GDS files, because the kit gives it as LEF and
+Liberty only. The target does not check that sign-off's parasitics
+belong to the routed databases that it reads, so it must run after the
+sign-off command on the same layouts. This document did not run it.
+
+9 What was run and what was not
+===============================
+
+The items below bound the figures of this document.
+
+- There is no silicon. The kit is ASAP7, a predictive kit, and all
+  figures come from its views.
+- The SRAM is an abstract fakeram model with a typical timing view
+  only, which stands in at all three corners under a derate of 0.90 and
+  1.10, and a power of 2.5 mW assumed for the IR analysis. Figures that
+  rest on it (slice timing, the slices' clock-tree paths in section 2,
+  the drop in section 6) are estimates.
+- The insertion delays of section 2 are timed hierarchically on
+  sign-off's extraction of commit 6b3bb32, one set of parasitics for
+  all three corners.
+- The sign-off command's slack and electrical checks on commit 6b3bb32
+  read a worst setup slack of +18.0 ps at SS and a worst hold slack of
+  +5.6 ps at FF over both modes, and all 13 electrical items passed.
+  The flow's own report, on its own extraction, reads setup +7.7 ps at
+  SS and a hold slack at FF that rounds to zero (-0.0 ps).
+- Flat timing of commit 6b3bb32 meets setup by 10.2 ps at SS and hold
+  by 5.0 ps at FF in the func mode. In the shift mode and with scan_en
+  free it misses hold by 1.2 ps at SS, from s_axil_wdata[9] into
+  u_regs.data_q[9], where the sign-off command's hierarchical check
+  reads +10.6 ps on the same path. The input delay counts from a
+  register near the mean clk arrival, and in flat timing that mean
+  takes in the slices' registers, which are clocked 11.2 ps before the
+  top's, so the path starts 11.3 ps earlier. Every other flat check
+  passed. The release run's verdicts are in the run record of run 013.
+- The top's drop on commit 6b3bb32 is left to the release run. The
+  1.331% of section 6 is of an earlier layout, that of pass 6 in
+  run 012.
+- The routed top's equivalence to the RTL is proved in CI as a chain,
+  from the RTL to the placed top and from the placed to the routed
+  top. This document gives no result of it on commit 6b3bb32.
+- The static IR analysis feeds all M9 pin shapes as ideal sources,
+  counts each slice at a fixed 97.8 mW in the top's run, and models no
+  package. No dynamic drop was analysed.
+- Scan is checked for shift only. No test patterns were generated, and
+  capture is timed only as the func mode.
+- The hand-off set of commit 6b3bb32 was not written for this
+  document.

@@ -275,10 +275,10 @@ seven-cycle limit of the requirements.
 -----------------
 
 The slice's port delays count from its own mean register arrival. On
-the flat extracted engine at SS (run 011), the taps arrive at 230.5 to
-242.6 ps (mean 236.7 ps), the slices' registers at 527.2 ps on average,
-and the top's registers at 538.9 ps. A top register therefore launches
-into a slice 11.7 ps after the instant that the slice's budgets count
+the flat extracted engine at SS (run 013), the taps arrive at 237.8 to
+249.2 ps (mean 243.6 ps), the slices' registers at 534.2 ps on average,
+and the top's registers at 545.4 ps. A top register therefore launches
+into a slice 11.2 ps after the instant that the slice's budgets count
 from, and captures from it as much later. The budgets below take that
 offset, the top's clock-to-output of about 55 ps at SS and up to 180 ps
 of repeated route from the spine into the top's share.
@@ -297,9 +297,9 @@ scan, shift mode    1,000      0          of the 5,000 ps shift cycle
 
 The 40 ps minimum on xbar_in is the spine register's clock-to-output at
 FF and the shortest repeated route. The flat run measures how much of
-each budget is left: the worst boundary setup slack is 18.4 ps (out of
-u_slice3 at SS) and the worst boundary hold slack 26.3 ps (into
-u_slice1 at FF), so the budgets stand as derived. The table of tap
+each budget is left: the worst boundary setup slack is 33.2 ps (out of
+u_slice4 at SS) and the worst boundary hold slack 21.7 ps (into
+u_slice2 at FF) in run 013, so the budgets stand as derived. The table of tap
 arrivals and boundary hold slack at both corners is a generated
 document of its own in doc/, written by ``make signoff-flat``.
 
@@ -382,6 +382,18 @@ and one below the spine, or a count of taps other than eight, stops the
 script. The buffers stand at row sites nearest the computed points and
 are fixed, so that legalization moves the logic around them. Every
 sink then leaves the port's net, which feeds only the trunk.
+
+The tree's figures on the flat extracted engine of run 013, without
+derates, are given below.
+
+==============================  ==============  ==============
+Figure                          SS              FF
+==============================  ==============  ==============
+tap arrivals                    237.8-249.2 ps  176.7-185.6 ps
+spread across the eight taps    11.4 ps         8.9 ps
+insertion, clk pin to any sink  576.5 ps        not measured
+skew across the engine          64.3 ps         not measured
+==============================  ==============  ==============
 
 Each leaf also drives two buffers of the top's own: one for the
 ungated registers of its column and one for its clock gates. The tree

@@ -130,3 +130,23 @@ of each run is the file of the same number in this folder.
      - 1 at global route
      - see record
      - engine 48,065 top cells and 8 slices
+   * - 012
+     - 249b308
+     - msm_engine
+     - stream port registers, eight passes to GDS, slack checks
+     - +2.1 (flat +7.5)
+     - 0.0
+     - +5.1 (flat +3.8)
+     - 1 at global route
+     - 0 router
+     - top 7,984.8 um2 of cells (hold buffers 6.1%)
+   * - 013
+     - 6b3bb32, 382fbeb
+     - both, flat
+     - release: full sign-off of both levels, own checks, views
+     - slice +12.7, top +18.0 (flat +10.2)
+     - 0.0
+     - slice +5.0, top +5.6 (flat -1.2 at SS in shift, listed)
+     - 78 at global route, 0 after detailed route
+     - see record
+     - top 8,121 um2 of cells (hold buffers 6.81%)

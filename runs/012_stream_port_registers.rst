@@ -74,8 +74,9 @@ Pass   Change                                Flow setup    Sign-off      Sign-of
 5      ECO aim 5 ps with more rounds         same          +12.9         -6.4, 48 ends
 6      move after the repair; ECO's hold     -1.4 / -2.7   +2.1          +5.1
        repair keeps 12 ps of setup
-7      5 ps of output hold margin in the     stopped at global routing: 37 tracks of
-       flow's constraints                    overflow, tap spread 14.4 ps; dropped
+7      5 ps of output hold margin in the     stopped at    not run       not run
+       flow's constraints; dropped           global route
+                                             (37 tracks)
 8      pass 6, then RVT between the stream   -1.4 / -2.7   +2.1          +5.1
        outputs and their registers
 =====  ====================================  ============  ============  ===============

@@ -137,7 +137,20 @@ synthesis database existed; 6e59df4 runs the stock flow with one job.
 5 Release runs
 ==============
 
-The slice's release run gave SIGNOFF PASS msm_slice, 29 checks passed,
-the record among them, and nothing open. The top's release run on
-382fbeb, with ``-j 6`` and the slice's PASS on the same GDS in place,
-was still running when this record was written.
+Both release runs gave SIGNOFF PASS with nothing open. Their closing
+lines are given below.
+
+::
+
+  SIGNOFF PASS msm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  drc          3 of 3 items passed, 4181 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS msm_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run took 72 minutes with ``-j 6``, with the slice's
+PASS on the same GDS in place, and its record check found every figure
+within the record. The sign-off command therefore passes both levels
+under the release bars. The design is still not signed off, because
+the project's own flat timing misses hold at SS by 1.2 ps in shift mode
+and with scan_en free (section 3), so 1.0 is released not signed off.

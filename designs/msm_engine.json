@@ -78,6 +78,7 @@
       "+test=gaps +seed=1",
       "+test=gaps +seed=2",
       "+test=registers",
+      "+test=start_window",
       "+test=sweep +seed=1",
       "+test=sweep +seed=2",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",

@@ -221,11 +221,13 @@ The findings and their fixes are listed in the following table.
      - high
      - A START that meets its conditions first closes the charge port for
        one cycle, and is accepted only if no beat was taken at that edge.
-     - no bench run places a charge beat at each cycle around a START's
-       decision; ``test=registers`` and ``test=resets`` start levels and
-       loads near each other only at the offsets they happen to give
-     - open: a run that sweeps the beat across the START window is still
-       to be written
+     - bench run ``test=start_window``, which offers the first beat of
+       the next load at each edge from four cycles before the START write
+       takes effect to four cycles after the port closes
+     - pass: the port closes two cycles after the write takes effect, a
+       beat taken up to that edge refuses the START, and a later beat
+       waits for the unload. The run fails on RTL that leaves the port
+       open at the decision.
    * - 24
      - The flow's extraction read the top's paths 4 to 9 ps better than
        sign-off's, so the routed ECO's aim did not carry over.

@@ -225,7 +225,8 @@ usual.
 
 s_axis_tready is high when READY is set and BUSY is clear, and low
 otherwise, also during rst_n (section 6). It is also low for the one clk
-cycle in which a START is decided (section 5.2). A charge load may
+cycle in which a START that meets its conditions is decided (section
+5.2). A charge load may
 therefore overlap the unload of the previous level's potential.
 
 Every port of the stream meets a register at the pins. s_axis_tready is
@@ -290,12 +291,13 @@ While rst_n is low, a START has no effect and sets nothing. Between the
 release of rst_n and READY, a START never begins a level, and whether
 it sets START_ERR is not specified.
 
-START takes effect in the clk domain a few cycles after its write is
-accepted. A START that meets the conditions first holds s_axis_tready
-low for one clk cycle and is then accepted. A charge beat accepted in
-between, up to and including the edge at which s_axis_tready falls,
-begins a new load, so CHARGE_VALID falls and the START is refused with
-START_ERR. s_axis_tready then rises again in the next cycle.
+START is decided in the clk domain at the second clk edge after the
+edge at which its write takes effect (section 3.2). A START that meets
+the conditions holds s_axis_tready low for one clk cycle from that edge
+and is then accepted. A charge beat accepted up to and including that
+edge begins a new load, so CHARGE_VALID falls and the START is refused
+with START_ERR. s_axis_tready then rises again in the next cycle. A
+START refused for any other reason leaves s_axis_tready as it is.
 
 5.3 Requests that meet
 ----------------------

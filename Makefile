@@ -195,7 +195,7 @@ slice_report = mkdir -p $(1) && \
   $(PNR_RUN) flow/msm_slice/report_route.tcl > $(1).log 2>&1
 
 CTS_INPUTS = $(STAMPS)/place.sha flow/msm_slice/cts_pre.tcl \
-  flow/msm_slice/cts_post.tcl flow/msm_slice/report_route.tcl
+  flow/msm_slice/cts_post.tcl flow/msm_slice/report_route.tcl flow/report_figures.tcl
 CTS_CMD = \
   $(ORFS) CTS_TOOL_ARGS='$(PNR_CTS_ARGS)' do-cts && \
   $(call slice_report,$(SLICE_CTS),4_cts.odb,4_cts.sdc,placement)
@@ -204,7 +204,8 @@ slice-cts: slice-place
 	$(call stage,slice-cts,$(STAMPS)/cts.sha,$(CTS_INPUTS),$(SCAN_STITCH) $(PNR_CTS_ARGS),$(CTS_CMD))
 	@cat $(SLICE_CTS)/summary.rpt
 
-GRT_INPUTS = $(STAMPS)/cts.sha flow/msm_slice/grt_pre.tcl flow/msm_slice/report_route.tcl
+GRT_INPUTS = $(STAMPS)/cts.sha flow/msm_slice/grt_pre.tcl flow/msm_slice/report_route.tcl \
+  flow/report_figures.tcl
 GRT_CMD = \
   rm -f $(SLICE_ORFS_REPORTS)/congestion*.rpt && \
   $(ORFS) do-5_1_grt && \
@@ -223,7 +224,7 @@ ROUTE_GATE = awk '$$1 == "overflow" { overflow = $$2 } \
           print "slice-route: global route has overflow " overflow " and setup WNS " wns " ps"; exit 1 } }' \
   $(SLICE_GRT)/summary.rpt
 
-ROUTE_INPUTS = $(STAMPS)/grt.sha flow/msm_slice/report_route.tcl
+ROUTE_INPUTS = $(STAMPS)/grt.sha flow/msm_slice/report_route.tcl flow/report_figures.tcl
 ROUTE_CMD = \
   $(ROUTE_GATE) && \
   rm -f $(SLICE_ORFS_REPORTS)/5_route_drc.rpt && \

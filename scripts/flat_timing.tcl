@@ -12,27 +12,12 @@ file delete $out/figures.txt $out/clock_pins.txt
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(FLAT_TOP_NETLIST)
-read_verilog $::env(FLAT_SLICE_NETLIST)
-link_design msm_engine
 
-# A slice that stayed a black box would link without an error, so each
-# copy must be a module of the slice netlist.
+# Both netlists, each with its own parasitics
+source [file join [file dirname [info script]] .. flow views flat.tcl]
+read_flat_engine [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST)] \
+  $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF)
 set slices [get_cells -filter "ref_name == msm_slice"]
-if {![llength $slices]} {
-  error "no instance of msm_slice in the top netlist"
-}
-foreach inst $slices {
-  if {![get_property $inst is_hierarchical]} {
-    error "[get_full_name $inst] is not linked to the slice netlist"
-  }
-}
-
-# Parasitics
-read_spef $::env(FLAT_TOP_SPEF)
-foreach inst $slices {
-  read_spef -path [get_full_name $inst] $::env(FLAT_SLICE_SPEF)
-}
 
 # Constraints
 # The port budgets follow the registers' mean arrival only once the
@@ -44,35 +29,7 @@ set_propagated_clock [all_clocks]
 # =====================================================================
 # Parasitic annotation
 # =====================================================================
-# Unloaded drivers (unused inputs, open adder outputs) and tie cells
-# carry no parasitics. Every other driver without them counts.
-report_parasitic_annotation -report_unannotated > $out/annotation.rpt
-
-set missing {}
-set listing [open $out/annotation.rpt]
-foreach line [split [read $listing] "\n"] {
-  if {![regexp {^ (\S+)\s*$} $line -> name]} {
-    continue
-  }
-  set driver [get_pins -quiet $name]
-  if {[llength $driver]} {
-    if {![llength [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"]]} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $driver]
-  } else {
-    set net [get_nets -quiet $name]
-  }
-  if {![llength $net] || $net eq "NULL"} {
-    continue
-  }
-  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-  if {$loads} {
-    lappend missing $name
-  }
-}
-close $listing
+set missing [unannotated_loaded_drivers $out/annotation.rpt]
 
 # =====================================================================
 # Slacks and worst paths

@@ -130,7 +130,7 @@ SLICE_LATENCY = \
   test -n "$$latency"
 ENGINE_CTS_INPUTS = $(ENGINE_STAMPS)/place.sha $(SLICE_ROUTE_SUMMARY) \
   $(addprefix $(ENGINE_SCRIPTS)/,htree.tcl cts_post.tcl clock_arrival.tcl report_stage.tcl) \
-  $(PNR_HTREE_HOOK)
+  flow/report_figures.tcl $(PNR_HTREE_HOOK)
 ENGINE_CTS_CMD = \
   $(SLICE_LATENCY) && \
   $(ENGINE_ORFS_MAKE) SLICE_CLOCK_LATENCY=$$latency do-cts && \
@@ -141,7 +141,7 @@ engine-cts: engine-place
 	@cat $(ENGINE_CTS)/summary.rpt
 
 ENGINE_GRT_INPUTS = $(ENGINE_STAMPS)/cts.sha $(ENGINE_SCRIPTS)/grt_pre.tcl \
-  $(ENGINE_SCRIPTS)/report_stage.tcl
+  $(ENGINE_SCRIPTS)/report_stage.tcl flow/report_figures.tcl
 ENGINE_GRT_CMD = \
   rm -f $(ENGINE_ORFS_REPORTS)/congestion*.rpt && \
   $(ENGINE_ORFS_MAKE) do-5_1_grt && \
@@ -167,7 +167,8 @@ ENGINE_ROUTE_GATE = awk '$$1 == "overflow" { overflow = $$2 } \
 
 ENGINE_ROUTE_INPUTS = $(ENGINE_STAMPS)/grt.sha $(PNR_ROUTED_REPAIR_HOOK) \
   $(addprefix $(ENGINE_SCRIPTS)/,report_stage.tcl route_post.tcl clock_trim.tcl \
-    clock_arrival.tcl extract_rc.tcl port_hold_trim.tcl)
+    clock_arrival.tcl extract_rc.tcl port_hold_trim.tcl) \
+  flow/report_figures.tcl
 ENGINE_ROUTE_CMD = \
   $(ENGINE_ROUTE_GATE) && \
   rm -f $(ENGINE_ORFS_REPORTS)/5_route_drc.rpt && \

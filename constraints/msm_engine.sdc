@@ -129,7 +129,18 @@ if {$sdc_mode eq "shift"} {
 # registers are clocked about 20 ps before the axil_clk registers. The
 # flow holds the register port to both, so that its hold repair covers
 # both sign-off modes.
+#
+# On the flat engine the mean clk arrival also counts the slices'
+# registers, which the tree clocks about 11 ps before the top's own, so
+# flat timing sees the register port's inputs that much earlier. The
+# routed ECO alone holds them 15 ps before the top's mean, since the
+# same bound in the tree stage's repair moved cells and wires elsewhere
+# and opened a new hold miss (run 014).
 if {$sdc_mode eq "flow"} {
-  set_input_delay  {*}$outside -min 0 -add_delay $axil_inputs
+  set axil_shift_min 0
+  if {[info exists ::routed_eco] && $::routed_eco} {
+    set axil_shift_min -15
+  }
+  set_input_delay  {*}$outside -min $axil_shift_min -add_delay $axil_inputs
   set_output_delay {*}$outside -min 0 -add_delay $axil_outputs
 }

@@ -259,6 +259,7 @@ slice-report:
 # Engine layout
 # =====================================================================
 include flow/msm_engine/engine.mk
+include flow/msm_engine/analysis.mk
 
 # Equivalence of the last netlist of the flow with the RTL, both levels
 include tools/equiv.mk

@@ -181,9 +181,11 @@ are driven by BUFx4_ASAP7_75t_L and all outputs load 5 fF. scan_en is
 0 by case analysis in the func mode and 1 in the shift mode.
 
 The budgets count from the engine's mean register arrival of the
-port's clock, not from the clock pin. A neighbour whose stream flops
-are clocked at the arrivals of section 2 has the full 250 ps or 300 ps
-for its clock-to-output and the route up to the pin. Any offset
+port's clock, not from the clock pin. The hand-off SDCs give that
+point as the clock pin of the register nearest the mean, named as the
+reference pin of every budget (section 8). A neighbour whose stream
+flops are clocked at the arrivals of section 2 has the full 250 ps or
+300 ps for its clock-to-output and the route up to the pin. Any offset
 between its clock and that mean comes out of the budget.
 
 4 Resets
@@ -357,7 +359,9 @@ msm_engine.v, msm_slice.v                      netlists without tap, filler and 
 msm_engine_physical.v, msm_slice_physical.v    netlists with them
 msm_engine_{SS,TT,FF}.lib, msm_slice_*.lib     timing views, one corner each
 msm_engine_{SS,TT,FF}.spef, msm_slice_*.spef   sign-off's extraction, one file a corner
-msm_engine_{func,shift}.sdc, msm_slice_*.sdc   constraints by mode
+msm_engine_{func,shift}.sdc, msm_slice_*.sdc   constraints by mode, standalone
+msm_{engine,slice}_sdc_standalone.txt          each mode SDC read alone against its mode
+                                               file at SS, within 0.01 ps
 msm_engine_liberty_vs_flat.txt                 the engine's stream port arcs at SS and FF
                                                against flat timing, within 2 ps
 MANIFEST.csv                                   each file with its level, view, corner or
@@ -371,12 +375,35 @@ macros. On run 011 that view put the top's clock 2.1 ps later at SS
 and its stream port arcs up to 3.6 ps off flat timing. The timing views
 are written from the constraints without their set_driving_cell lines.
 
-The mode SDCs hold the engine's constraints inline, but they still
-source sign-off's SDC script and call its procedure at_mean_arrival
-for the port budgets. That call returns the clock with a -reference_pin at the
-register clock pin nearest the mean arrival. An integrator must
-replace the source line and the two calls, for example by naming a
-reference pin or by adding the arrivals of section 2 to the delays.
+The mode SDCs stand alone. Each is written by the timer after it has
+read the project's mode file on sign-off's database of the routed
+level, with sign-off's SS extraction and the clock tree taken as
+built. In that session sign-off's SDC procedure at_mean_arrival picks
+the register clock pin nearest the mean arrival of each clock's
+registers, and the written file names that pin with -reference_pin in
+every port budget. The file sources no other file and holds no Tcl
+procedure. Its clocks, uncertainty, derates, case analysis, driving
+cell, load and budgets are those of section 3, with every port listed
+by name and the clocks propagated. The reference pins belong to the
+layout, so the SDCs must be used with the netlists and SPEF of the same
+hand-off set.
+
+A fresh session then reads each written SDC alone on the same database
+and extraction. ``make views`` stops unless the file has no source line
+and the session gives the worst setup and hold slack of every clock,
+and of every port, within 0.01 ps of the session that read the mode
+file. The two check tables list both sets of slacks and the reference
+pin of each clock and mode.
+
+The pins are resolved at SS. In the func mode they are the pins that
+the sign-off command's own SS sessions name. The command resolves each
+corner in a session of its own and names other registers near the mean
+at TT and FF, so at those corners the hand-off SDCs count the budgets
+from a point a little off sign-off's. In the shift mode, scan_en at 1
+leaves most of the slice's registers without a clock edge in a session
+that reads the mode file, so the mean and the pin differ from those of
+sign-off's shift sessions, which take the mean over all registers as
+in the func mode.
 
 On run 011 and on commit 6b3bb32 sign-off's three SPEF corners are
 one extraction with the kit's rules, so the copies have the same

@@ -18,8 +18,8 @@ ifndef VIEWS_RUN
 VIEWS_RUN := views-$(shell date -u +%Y%m%dT%H%M%SZ)
 endif
 
-.PHONY: views views-start views-inputs views-sdc views-gds views-physical views-liberty \
-        views-spef views-check pictures
+.PHONY: views views-start views-inputs views-sdc views-sdc-check views-gds views-physical \
+        views-liberty views-spef views-check pictures
 
 # =====================================================================
 # Inputs
@@ -30,13 +30,15 @@ VIEWS_SLICE_GDS   = $(SLICE_RESULTS)/6_final.gds
 VIEWS_ENGINE_DB   = $(ENGINE_RESULTS)/6_final.odb
 VIEWS_ENGINE_DEF  = $(ENGINE_RESULTS)/6_final.def
 VIEWS_ENGINE_GDS  = $(ENGINE_RESULTS)/6_final.gds
+VIEWS_SLICE_SLOW  = $(SLICE_ABSTRACT)/msm_slice_slow.lib
 
 # Sign-off extracts every corner of the kit, SS, TT and FF.
 VIEWS_CORNERS    := SS TT FF
 views_libs        = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter FF,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 
 VIEWS_INPUTS = $(VIEWS_SLICE_DB) $(VIEWS_SLICE_DEF) $(VIEWS_SLICE_GDS) \
-  $(VIEWS_ENGINE_DB) $(VIEWS_ENGINE_DEF) $(VIEWS_ENGINE_GDS) \
+  $(VIEWS_ENGINE_DB) $(VIEWS_ENGINE_DEF) $(VIEWS_ENGINE_GDS) $(VIEWS_SLICE_SLOW) \
+  $(VIEWS_SIGNOFF_DB_SLICE) $(VIEWS_SIGNOFF_DB_ENGINE) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SPEF_SLICE)/$(corner).spef $(VIEWS_SPEF_ENGINE)/$(corner).spef)
 
 # Physical-only cells, the SRAM that the kit gives without a layout,
@@ -45,8 +47,8 @@ VIEWS_PHYSICAL      := TAPCELL* FILLER* DECAP*
 VIEWS_NO_LAYOUT     := fakeram_256x64
 VIEWS_ENGINE_SUPPLY := M8 M9
 
-# $(call views_session,STEP,SETTINGS,SCRIPT)
-views_session = $(2) $(PNR_RUN) $(3) > $(VIEWS_LOGS)/$(1).log 2>&1 || \
+# $(call views_session,STEP,SETTINGS,SCRIPT[,TOOL])
+views_session = $(2) $(or $(4),$(PNR_RUN)) $(3) > $(VIEWS_LOGS)/$(1).log 2>&1 || \
   { tail -n 15 $(VIEWS_LOGS)/$(1).log; echo "views: $(1) failed, see $(VIEWS_LOGS)/$(1).log"; exit 1; }
 
 # $(call views_script,STEP,ARGUMENTS)
@@ -76,42 +78,96 @@ views-inputs:
 # =====================================================================
 # SDC by mode
 # =====================================================================
-# Each mode's file as sign-off reads it, with the constraints that it
-# sources inline, read once on its routed level at SS. The timing views
-# take the flow's constraints without set_driving_cell.
-VIEWS_SDC_NOTE = port budgets count from at_mean_arrival of /opt/signoff/sdc.tcl that it sources
+# Each mode file is read on sign-off's database of its routed level
+# with sign-off's SS parasitics and the tree taken as built, so that
+# its port budgets find their reference pins through sign-off's SDC
+# helper, and the timer writes the result back as plain SDC. A fresh
+# session reads the written file alone, and the views stop unless it
+# gives every clock's worst setup and hold slack, and every port's,
+# within VIEWS_SDC_PS of the mode file's. The top is timed with the
+# slice's Liberty view, as sign-off times it. The timing views take the
+# project's constraints without set_driving_cell.
+#
+# These sessions run in openroad, as sign-off's do. The helper takes
+# another way through the router's timer, and on the slice there it
+# chose a register whose budgets gave 3.0 ps less setup slack at SS
+# than sign-off's own choice.
+VIEWS_SIGNOFF_DB_SLICE  ?= $(CURDIR)/$(SIGNOFF_OUT)/msm_slice/layout/final.odb
+VIEWS_SIGNOFF_DB_ENGINE ?= $(CURDIR)/$(SIGNOFF_OUT)/msm_engine/layout/final.odb
+VIEWS_SDC_CORNER        := SS
+VIEWS_SDC_PS            ?= 0.01
+VIEWS_SDC_TIMER         ?= openroad -exit -no_init -no_splash -threads $(THREADS)
+VIEWS_SDC_NOTE           = standalone: port budgets name the register clock pin that at_mean_arrival chose on sign-off's database at $(VIEWS_SDC_CORNER)
+VIEWS_SDC_CHECKED        = read alone and compared with the mode file at $(VIEWS_SDC_CORNER): worst setup and hold slack of every clock and port within $(VIEWS_SDC_PS) ps, no source line
 
-# $(call views_sdc_read,LEVEL,MODE,DB)
-views_sdc_read = $(call views_session,sdc_$(1)_$(2)_read, \
-  VIEWS_LIBS='$(SLOW_LIBS)' VIEWS_DB=$(3) VIEWS_SDC=$(VIEWS_DIR)/$(1)_$(2).sdc, \
-  flow/views/read_sdc.tcl)
+views_sdc_libs_msm_slice   = $(SLOW_LIBS)
+views_sdc_libs_msm_engine  = $(SLOW_LIBS) $(VIEWS_SLICE_SLOW)
+views_sdc_db_msm_slice     = $(VIEWS_SIGNOFF_DB_SLICE)
+views_sdc_db_msm_engine    = $(VIEWS_SIGNOFF_DB_ENGINE)
+views_sdc_spef_msm_slice   = $(VIEWS_SPEF_SLICE)/$(VIEWS_SDC_CORNER).spef
+views_sdc_spef_msm_engine  = $(VIEWS_SPEF_ENGINE)/$(VIEWS_SDC_CORNER).spef
+
+# $(call views_sdc_design,LEVEL)
+views_sdc_design = VIEWS_LIBS='$(views_sdc_libs_$(1))' VIEWS_DB=$(views_sdc_db_$(1)) \
+  VIEWS_SPEF=$(views_sdc_spef_$(1))
+
+# $(call views_sdc_write,LEVEL,MODE)
+define views_sdc_write
+	$(call views_session,sdc_$(1)_$(2)_mode, \
+	  $(call views_sdc_design,$(1)) VIEWS_KIND=mode VIEWS_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc \
+	  VIEWS_WRITTEN=$(VIEWS_WORK)/$(1)_$(2).written.sdc VIEWS_SLACK=$(VIEWS_WORK)/$(1)_$(2).mode.slack, \
+	  flow/views/read_sdc.tcl,$(VIEWS_SDC_TIMER))
+	$(call views_script,sdc_$(1)_$(2),standalone --written $(VIEWS_WORK)/$(1)_$(2).written.sdc \
+	  --mode-file constraints/$(1)_$(2).sdc --layout $(views_sdc_db_$(1)) \
+	  --spef $(views_sdc_spef_$(1)) --out $(VIEWS_DIR)/$(1)_$(2).sdc)
+endef
+
+# $(call views_sdc_alone,LEVEL,MODE)
+views_sdc_alone = $(call views_session,sdc_$(1)_$(2)_alone, \
+  $(call views_sdc_design,$(1)) VIEWS_KIND=alone VIEWS_SDC=$(VIEWS_DIR)/$(1)_$(2).sdc \
+  VIEWS_SLACK=$(VIEWS_WORK)/$(1)_$(2).alone.slack, \
+  flow/views/read_sdc.tcl,$(VIEWS_SDC_TIMER))
+
+# $(call views_sdc_compare,LEVEL)
+views_sdc_compare = $(call views_script,sdc_check_$(1),sdc-check --level $(1) --limit $(VIEWS_SDC_PS) \
+  --table $(VIEWS_DIR)/$(1)_sdc_standalone.txt \
+  $(foreach mode,func shift,--check $(mode) $(VIEWS_DIR)/$(1)_$(mode).sdc \
+    $(VIEWS_WORK)/$(1)_$(mode).mode.slack $(VIEWS_WORK)/$(1)_$(mode).alone.slack))
+
+define views_sdc_check
+	$(call views_sdc_alone,msm_slice,func)
+	$(call views_sdc_alone,msm_slice,shift)
+	$(call views_sdc_alone,msm_engine,func)
+	$(call views_sdc_alone,msm_engine,shift)
+	$(call views_sdc_compare,msm_slice)
+	$(call views_sdc_compare,msm_engine)
+endef
+
+# $(call views_sdc_entries,LEVEL,MODE)
+views_sdc_entries = --entry $(1)_$(2).sdc $(1) sdc $(2) constraints/$(1)_$(2).sdc constraints/$(1).sdc \
+  $(views_sdc_db_$(1)) $(views_sdc_spef_$(1)) $(filter-out $(SLOW_LIBS),$(views_sdc_libs_$(1))) \
+  --note $(1)_$(2).sdc "$(VIEWS_SDC_NOTE)"
 
 views-sdc: views-inputs
-	$(call views_script,sdc_msm_slice_func,sdc --mode-file constraints/msm_slice_func.sdc \
-	  --out $(VIEWS_DIR)/msm_slice_func.sdc)
-	$(call views_script,sdc_msm_slice_shift,sdc --mode-file constraints/msm_slice_shift.sdc \
-	  --out $(VIEWS_DIR)/msm_slice_shift.sdc)
-	$(call views_script,sdc_msm_engine_func,sdc --mode-file constraints/msm_engine_func.sdc \
-	  --out $(VIEWS_DIR)/msm_engine_func.sdc)
-	$(call views_script,sdc_msm_engine_shift,sdc --mode-file constraints/msm_engine_shift.sdc \
-	  --out $(VIEWS_DIR)/msm_engine_shift.sdc)
+	$(call views_sdc_write,msm_slice,func)
+	$(call views_sdc_write,msm_slice,shift)
+	$(call views_sdc_write,msm_engine,func)
+	$(call views_sdc_write,msm_engine,shift)
 	$(call views_script,sdc_msm_slice_model,sdc --mode-file constraints/msm_slice.sdc \
 	  --drop set_driving_cell --out $(VIEWS_WORK)/msm_slice_model.sdc)
 	$(call views_script,sdc_msm_engine_model,sdc --mode-file constraints/msm_engine.sdc \
 	  --drop set_driving_cell --out $(VIEWS_WORK)/msm_engine_model.sdc)
-	$(call views_sdc_read,msm_slice,func,$(VIEWS_SLICE_DB))
-	$(call views_sdc_read,msm_slice,shift,$(VIEWS_SLICE_DB))
-	$(call views_sdc_read,msm_engine,func,$(VIEWS_ENGINE_DB))
-	$(call views_sdc_read,msm_engine,shift,$(VIEWS_ENGINE_DB))
+	$(views_sdc_check)
 	$(call views_record,sdc, \
-	  --entry msm_slice_func.sdc msm_slice sdc func constraints/msm_slice_func.sdc constraints/msm_slice.sdc \
-	  --entry msm_slice_shift.sdc msm_slice sdc shift constraints/msm_slice_shift.sdc constraints/msm_slice.sdc \
-	  --entry msm_engine_func.sdc msm_engine sdc func constraints/msm_engine_func.sdc constraints/msm_engine.sdc \
-	  --entry msm_engine_shift.sdc msm_engine sdc shift constraints/msm_engine_shift.sdc constraints/msm_engine.sdc \
-	  --note msm_engine_func.sdc "$(VIEWS_SDC_NOTE)" \
-	  --note msm_engine_shift.sdc "$(VIEWS_SDC_NOTE)" \
-	  --note msm_slice_func.sdc "$(VIEWS_SDC_NOTE)" \
-	  --note msm_slice_shift.sdc "$(VIEWS_SDC_NOTE)")
+	  $(foreach level,msm_slice msm_engine,$(foreach mode,func shift,$(call views_sdc_entries,$(level),$(mode))) \
+	    --entry $(level)_sdc_standalone.txt $(level) check $(VIEWS_SDC_CORNER) \
+	      $(VIEWS_DIR)/$(level)_func.sdc $(VIEWS_DIR)/$(level)_shift.sdc \
+	    --note $(level)_sdc_standalone.txt "mode SDCs $(VIEWS_SDC_CHECKED)"))
+
+# The written SDCs of VIEWS_DIR again, against the mode files' slacks
+# that views-sdc left in its work folder
+views-sdc-check: views-inputs
+	$(views_sdc_check)
 
 # =====================================================================
 # GDS

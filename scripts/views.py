@@ -3,9 +3,10 @@
 # views.py: hand-off views, their checks and the manifest
 # ---------------------------------------------------------------------
 """Steps of make views that are no timer or router session: the mode
-SDCs, the sign-off SPEF copies, the GDS check and merge, the LEF check,
-the harness netlist of the Liberty check, the step records and the
-manifest. Each command exits 1 on a fault it names."""
+SDCs and their check, the sign-off SPEF copies, the GDS check and
+merge, the LEF check, the harness netlist of the Liberty check, the
+step records and the manifest. Each command exits 1 on a fault it
+names."""
 
 import argparse
 import csv
@@ -141,6 +142,142 @@ def sdc(args):
             raise Fault(f"{args.drop} still stands in {args.out}")
     args.out.write_text("\n".join(lines) + "\n")
     print(f"wrote {args.out}" + (f", {dropped} {args.drop} lines left out" if args.drop else ""))
+
+
+# Lines that tie an SDC to sign-off's helper or to Tcl beyond SDC
+OUTSIDE = [(re.compile(r"^\s*source\b"), "source"),
+           (re.compile(r"(^|[\s;\[{])proc\s"), "proc"),
+           (re.compile(r"clock_tree_built"), "clock_tree_built"),
+           (re.compile(r"at_mean_arrival|mean_clock_arrival"), "helper procedure"),
+           (re.compile(r"/opt/signoff"), "sign-off path")]
+PORT_DELAY = re.compile(r"^set_(input|output)_delay\s")
+REFERENCE = re.compile(r"-clock \[get_clocks \{([^}]+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]")
+
+
+def outside_lines(text):
+    found = []
+    for number, line in enumerate(text.splitlines(), 1):
+        if line.lstrip().startswith("#"):
+            continue
+        for pattern, what in OUTSIDE:
+            if pattern.search(line):
+                found.append(f"line {number}: {what}: {line.strip()[:80]}")
+    return found
+
+
+def reference_pins(text):
+    pins = {}
+    plain = 0
+    for line in text.splitlines():
+        if PORT_DELAY.match(line):
+            match = REFERENCE.search(line)
+            if match:
+                pins.setdefault(match.group(1), set()).add(match.group(2))
+            else:
+                plain += 1
+    return pins, plain
+
+
+def standalone(args):
+    lines = args.written.read_text().splitlines()
+    start = next((index for index, line in enumerate(lines)
+                  if line.startswith("current_design")), None)
+    if start is None:
+        raise Fault(f"{args.written} has no current_design line")
+    body = "\n".join(lines[start:]) + "\n"
+
+    faults = outside_lines(body)
+    pins, plain = reference_pins(body)
+    if plain:
+        faults.append(f"{plain} port delays without a reference pin")
+    if not pins:
+        faults.append("no port delay with a reference pin")
+    if faults:
+        raise Fault(f"{args.written}: " + "; ".join(faults))
+
+    banner = [f"# Written by make views (flow/views/read_sdc.tcl) from {args.mode_file}",
+              f"# on sign-off's database of the routed layout {args.layout}",
+              f"# with sign-off's parasitics {args.spef}.",
+              "# Each port budget names the register clock pin near its clock's mean",
+              "# arrival that the mode file found there. The file sources nothing."]
+    args.out.write_text("\n".join(banner) + "\n" + body)
+    for clock, names in sorted(pins.items()):
+        print(f"{clock}: reference pin {' '.join(sorted(names))}")
+    print(f"wrote {args.out}")
+
+
+def read_slacks(path):
+    clocks = {}
+    ports = {}
+    complete = False
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["clock"] and len(words) == 4:
+            clocks[(words[2], words[1])] = float(words[3])
+        elif words[:1] == ["port"] and len(words) == 4:
+            ports[words[1]] = [None if word == "none" else float(word) for word in words[2:]]
+        elif words == ["complete"]:
+            complete = True
+    if not complete:
+        raise Fault(f"{path} is incomplete: its session did not finish")
+    if not clocks:
+        raise Fault(f"{path} holds no clock's slack")
+    return clocks, ports
+
+
+def sdc_check(args):
+    faults = []
+    rows = []
+    notes = []
+    for mode, sdc_file, mode_figures, alone_figures in args.check:
+        text = Path(sdc_file).read_text()
+        for line in outside_lines(text):
+            faults.append(f"{mode}: {sdc_file} {line}")
+        pins, plain = reference_pins(text)
+        if plain:
+            faults.append(f"{mode}: {plain} port delays without a reference pin")
+
+        mode_clocks, mode_ports = read_slacks(Path(mode_figures))
+        alone_clocks, alone_ports = read_slacks(Path(alone_figures))
+        checks = sorted(set(mode_clocks) | set(alone_clocks), key=lambda key: (key[0], key[1] != "setup"))
+        for key in checks:
+            clock, check = key
+            if key not in mode_clocks or key not in alone_clocks:
+                faults.append(f"{mode}: {check} of {clock} is timed in one session only")
+                continue
+            difference = alone_clocks[key] - mode_clocks[key]
+            if abs(difference) > args.limit:
+                faults.append(f"{mode}: {clock} {check} slack {alone_clocks[key]:.3f} ps "
+                              f"against {mode_clocks[key]:.3f} ps")
+            rows.append((mode, clock, check, mode_clocks[key], alone_clocks[key], difference,
+                         " ".join(sorted(pins.get(clock, []))) or "-"))
+
+        if set(mode_ports) != set(alone_ports):
+            faults.append(f"{mode}: the sessions time different ports")
+        differing = []
+        for port in sorted(set(mode_ports) & set(alone_ports)):
+            for check, before, after in zip(("setup", "hold"), mode_ports[port], alone_ports[port]):
+                if (before is None) != (after is None) or \
+                        (before is not None and abs(after - before) > args.limit):
+                    differing.append(f"{port} {check}")
+        if differing:
+            faults.append(f"{mode}: {len(differing)} port slacks differ, such as "
+                          f"{', '.join(differing[:4])}")
+        notes.append(f"{mode}: {len(mode_ports)} ports, {len(differing)} differ in setup or "
+                     f"hold slack; {len(outside_lines(text))} source, proc or helper lines")
+
+    table = [f"{args.level}: hand-off SDC read alone against its mode file, "
+             f"limit {args.limit} ps", "",
+             f"{'mode':<7}{'clock':<10}{'check':<7}{'mode file':>11}{'alone':>11}"
+             f"{'difference':>12}  reference pin"]
+    for mode, clock, check, before, after, difference, pin in rows:
+        table.append(f"{mode:<7}{clock:<10}{check:<7}{before:>11.3f}{after:>11.3f}"
+                     f"{difference:>12.3f}  {pin}")
+    table += [""] + notes + [""] + (["FAIL " + fault for fault in faults] or ["PASS"])
+    args.table.write_text("\n".join(table) + "\n")
+    print("\n".join(table))
+    if faults:
+        raise Fault(f"{len(faults)} faults, see {args.table}")
 
 
 def spef(args):
@@ -430,6 +567,22 @@ def main():
     command.add_argument("--drop", help="leave out lines that begin with this command")
     command.add_argument("--out", type=Path, required=True)
     command.set_defaults(action=sdc)
+
+    command = commands.add_parser("standalone", help="give a written mode SDC its banner")
+    command.add_argument("--written", type=Path, required=True)
+    command.add_argument("--mode-file", type=Path, required=True)
+    command.add_argument("--layout", required=True)
+    command.add_argument("--spef", required=True)
+    command.add_argument("--out", type=Path, required=True)
+    command.set_defaults(action=standalone)
+
+    command = commands.add_parser("sdc-check", help="compare a mode SDC read alone with its mode file")
+    command.add_argument("--level", required=True)
+    command.add_argument("--limit", type=float, required=True)
+    command.add_argument("--table", type=Path, required=True)
+    command.add_argument("--check", nargs=4, action="append", required=True,
+                         metavar=("MODE", "SDC", "MODE_SLACKS", "ALONE_SLACKS"))
+    command.set_defaults(action=sdc_check)
 
     command = commands.add_parser("spef", help="copy sign-off's extraction of each corner")
     command.add_argument("--level", required=True)

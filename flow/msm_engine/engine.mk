@@ -167,7 +167,7 @@ ENGINE_ROUTE_GATE = awk '$$1 == "overflow" { overflow = $$2 } \
 
 ENGINE_ROUTE_INPUTS = $(ENGINE_STAMPS)/grt.sha $(PNR_ROUTED_REPAIR_HOOK) \
   $(addprefix $(ENGINE_SCRIPTS)/,report_stage.tcl route_post.tcl clock_trim.tcl \
-    clock_arrival.tcl extract_rc.tcl port_hold_trim.tcl) \
+    clock_arrival.tcl extract_rc.tcl port_hold_trim.tcl hold_surplus.tcl) \
   flow/report_figures.tcl
 ENGINE_ROUTE_CMD = \
   $(ENGINE_ROUTE_GATE) && \

@@ -7,5 +7,6 @@ set ::routed_eco 1
 
 source [file join [file dirname [info script]] extract_rc.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] hold_surplus.tcl]
 source $::env(ROUTED_REPAIR_TCL)
 source [file join [file dirname [info script]] port_hold_trim.tcl]

@@ -235,8 +235,10 @@ The findings and their fixes are listed in the following table.
      - Extraction rules scaled per layer toward sign-off's; the ECO keeps
        setup in hand in its hold repair.
      - correlation script on the 20 worst endpoints at SS and FF
-     - FF hold within 0.02 ps, pessimistic; SS setup still up to 4.8 ps
-       optimistic, which per-layer factors cannot close (run 012)
+       (``make engine-rc-correlation``)
+     - open: on run 014's layout SS setup is within 0.3 ps and FF hold
+       up to 1.8 ps optimistic; on run 013's layout each session's own
+       reference pin moved port paths by up to 6 ps (run 014)
    * - 25
      - Shift mode counts the AXI4-Lite ports' minimum delays from clk,
        whose registers are clocked 20 ps before the register file; the
@@ -262,3 +264,26 @@ The findings and their fixes are listed in the following table.
        proved against the RTL.
      - CI equivalence chain
      - pass: both steps EQUIVALENT (run 012)
+   * - 28
+     - Flat timing counts shift mode's minimum input delays from the
+       mean clk arrival of every register, which the slices bring
+       11.2 ps before the top's own, so s_axil_wdata[9] missed hold at
+       SS by 1.2 ps where the top's own run read +10.6 ps.
+     - medium
+     - The routed ECO holds the AXI4-Lite inputs 15 ps before the top's
+       clk mean; earlier stages keep their bounds, since the same bound
+       at the tree stage changed the layout and opened a new miss.
+     - flat timing, shift and free modes at SS and FF
+     - pass: +5.8 ps at SS and +4.6 ps at FF in every mode (run 014)
+   * - 29
+     - The tree stage pads hold on placement estimates and before the
+       routed clock trim, which left 7,941 hold buffers (6.81% of the
+       top's cell area, against a limit of 7%), about 4,400 of them on
+       paths with 15 ps or more to spare.
+     - medium
+     - The routed ECO removes each chain's surplus hold buffers, keeping
+       15 ps of hold slack at both corners, before the routed repair.
+     - hold-buffer share check; hold-buffer classes
+       (``make engine-hold-classes``); sign-off slack
+     - pass: 3,610 hold buffers (3.44%), sign-off hold +4.0 ps at FF
+       (run 014)

@@ -275,10 +275,10 @@ seven-cycle limit of the requirements.
 -----------------
 
 The slice's port delays count from its own mean register arrival. On
-the flat extracted engine at SS (run 013), the taps arrive at 237.8 to
-249.2 ps (mean 243.6 ps), the slices' registers at 534.2 ps on average,
+the flat extracted engine at SS (run 014), the taps arrive at 237.9 to
+249.1 ps (mean 243.7 ps), the slices' registers at 534.3 ps on average,
 and the top's registers at 545.4 ps. A top register therefore launches
-into a slice 11.2 ps after the instant that the slice's budgets count
+into a slice 11.1 ps after the instant that the slice's budgets count
 from, and captures from it as much later. The budgets below take that
 offset, the top's clock-to-output of about 55 ps at SS and up to 180 ps
 of repeated route from the spine into the top's share.
@@ -297,9 +297,9 @@ scan, shift mode    1,000      0          of the 5,000 ps shift cycle
 
 The 40 ps minimum on xbar_in is the spine register's clock-to-output at
 FF and the shortest repeated route. The flat run measures how much of
-each budget is left: the worst boundary setup slack is 33.2 ps (out of
-u_slice4 at SS) and the worst boundary hold slack 21.7 ps (into
-u_slice2 at FF) in run 013, so the budgets stand as derived. The table of tap
+each budget is left: the worst boundary setup slack is 34.0 ps (out of
+u_slice7 at SS) and the worst boundary hold slack 11.4 ps (out of
+u_slice7 at FF) in run 014, so the budgets stand as derived. The table of tap
 arrivals and boundary hold slack at both corners is a generated
 document of its own in doc/, written by ``make signoff-flat``.
 
@@ -383,16 +383,16 @@ script. The buffers stand at row sites nearest the computed points and
 are fixed, so that legalization moves the logic around them. Every
 sink then leaves the port's net, which feeds only the trunk.
 
-The tree's figures on the flat extracted engine of run 013, without
+The tree's figures on the flat extracted engine of run 014, without
 derates, are given below.
 
 ==============================  ==============  ==============
 Figure                          SS              FF
 ==============================  ==============  ==============
-tap arrivals                    237.8-249.2 ps  176.7-185.6 ps
-spread across the eight taps    11.4 ps         8.9 ps
-insertion, clk pin to any sink  576.5 ps        not measured
-skew across the engine          64.3 ps         not measured
+tap arrivals                    237.9-249.1 ps  176.8-185.5 ps
+spread across the eight taps    11.2 ps         8.7 ps
+insertion, clk pin to any sink  576.6 ps        not measured
+skew across the engine          64.4 ps         not measured
 ==============================  ==============  ==============
 
 Each leaf also drives two buffers of the top's own: one for the
@@ -428,6 +428,14 @@ stages of the axil_clk line are moved from LVT to RVT, which keeps
 their footprint and wiring, one at a time while that brings the
 axil_clk registers' mean arrival nearer to its goal and the total
 negative slack at neither corner grows by more than 1 ps.
+
+The hold repair of the tree stage works on those estimated lines, so
+it pads many paths that meet hold once the lines are trimmed. After
+the trim, each chain of hold buffers keeps only the delay that its
+least hold slack at either corner, less 15 ps, needs, and the others
+are removed and their nets routed again before the routed repair. On
+the layout of run 014 that left 3,610 of 7,941 hold buffers, 3.44% of
+the top's cell area.
 
 7 Floorplan
 ===========

@@ -266,8 +266,9 @@ A level runs as follows:
    the weights and the coefficients of terms 0 to T-1 are latched, and
    BUSY rises.
 4. The engine computes T terms. BUSY falls and UNLOAD rises as the
-   stream-out unit begins to read the potential, up to 16 clk cycles
-   before the first beat.
+   stream-out unit begins to read the potential, and the charge port
+   opens again. A charge beat that waits for it is taken at most 16 clk
+   edges before the edge at which m_axis_tvalid first rises.
 5. After the last potential beat, UNLOAD falls, DONE is set and, if
    enabled, irq rises.
 

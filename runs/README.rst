@@ -150,3 +150,14 @@ of each run is the file of the same number in this folder.
      - 78 at global route, 0 after detailed route
      - see record
      - top 8,121 um2 of cells (hold buffers 6.81%)
+   * - 014
+     - a951e79, 8a637ec
+     - both, flat
+     - routed ECO: register-port hold bound, surplus hold buffers removed;
+       record and release sign-off, own checks
+     - slice +12.7, top +19.2 (flat +15.4)
+     - 0.0
+     - slice +5.0, top +4.0 (flat +4.6)
+     - 78 at global route, 0 after detailed route
+     - 0 router
+     - top 7,838 um2 of cells (hold buffers 3.44%)

@@ -149,7 +149,63 @@ routed ECO keeps 5 ps of setup and 2 ps of hold in hand, and the target
 fails on this layout, as it should. The hold gap stays open in the
 design review.
 
-4 Not run
+4 Release run
+=============
+
+The top's record run on commit a951e79 renewed its figures in
+runs/signoff.csv (committed as 8a637ec). ``make signoff`` with
+``--release`` then ran from a clean checkout of 8a637ec in a build
+folder of its own: it rebuilt both levels, ran the sign-off command on
+the slice and then on the top with ``-j 7``, and the own checks. Its
+closing lines are given below.
+
+::
+
+  SIGNOFF PASS msm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  PASS  drc          3 of 3 items passed, 6689 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS msm_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  scan shift: 4 chains passed, lengths 2253 to 2253
+  scan shift: 36 chains passed, lengths 1029 to 3961
+  smoke: 1 passed, 0 failed
+  signoff: every step passed
+
+The lock check has nothing to compare in a checkout outside the
+project's workspace; in the project's checkout ``signoff lock`` and
+``--only lock`` at both levels passed on the same commit. The main
+figures of the release run are listed below.
+
+==================================  ==========================================
+Figure                              Result
+==================================  ==========================================
+top setup, SS                       +19.2 ps
+top hold, FF, both modes            +4.0 ps
+top IR drop                         1.331% of 1.5% (VDD), 1.235% (VSS)
+top power, workload at TT           805.6 mW, the slices at 97.8 mW each
+top clock slew, port skew           29.8 ps (at most 60), 24.2 ps (at most
+                                    33.3), 0 pins over
+mutants                             slice 28/30 and 19/20, engine 27/30 and
+                                    19/20
+flat setup, SS                      +15.4 ps
+flat hold, SS and FF, every mode    +5.8 ps and +4.6 ps
+flat boundary slack                 setup 34.0 ps (out of u_slice7 at SS),
+                                    hold 11.4 ps (out of u_slice7 at FF)
+insertion, skew, tap spread         576.6 ps, 64.4 ps, 11.2 ps
+top registers, axil_clk registers   +11.1 ps and +25.3 ps
+shares                              slice SLVT 5.2%, hold 4.32%, utilization
+                                    61.9%; top SLVT 26.5%, hold 3.44%,
+                                    channels 10.020 um
+==================================  ==========================================
+
+The slice's figures are those of run 011's layout, unchanged. The
+design is signed off on this run. ``make views`` on the same build
+wrote 27 files; every hand-off SDC read alone matched its mode file, and
+the engine's Liberty arcs lay within 1.21 ps of flat timing.
+``make check`` in a clean clone with an empty HOME passed in 25 minutes
+37 seconds on commit a951e79, beside the sign-off runs.
+
+5 Not run
 =========
 
 The layouts of attempts 1 and 2 were not taken to full sign-off. The

@@ -15,25 +15,36 @@ specification. This document gives what the chip needs around the
 block: pins, clock insertion, port budgets, resets, scan, power,
 layers and views.
 
-The measured figures come from the layout of commit 6b3bb32, which is
-run 013's layout, listed below with the earlier layout of run 011. The
-text names run 011 wherever a figure comes from it.
+The measured figures come from the layout of commit a951e79, which is
+run 014's layout. It is listed below with the two earlier layouts that
+some figures still come from, and the text names the run or commit
+wherever a figure does not come from commit a951e79.
 
 =============  ==================================================================
 Layout         Origin
 =============  ==================================================================
+a951e79        commit a951e79, run 014's layout: the top of run 013 with a new
+               routed ECO, which holds the AXI4-Lite inputs 15 ps before the
+               top's clk mean and takes out the hold buffers that the routed
+               clocks do not need, with the slice of run 011
 6b3bb32        commit 6b3bb32, run 013's layout: the top placed and routed again
                after the m_axis_tlast port register was given a reset (commit
-               1de0eea), with the slice of run 011; the release run takes it through sign-off
+               1de0eea), with the slice of run 011
 run 011        commit 1581d8e, both levels through the sign-off command
 =============  ==================================================================
 
-The slice of commit 6b3bb32 has the same layout as that of run 011, so
+The slice of commit a951e79 has the same layout as that of run 011, so
 the slice's sign-off figures of run 011 hold for it. The top of commit
-6b3bb32 has passed the sign-off command's slack and electrical checks.
-Flat timing of it passed every check except hold at SS in the shift
-mode and with scan_en free, as section 9 describes. The release run's
-verdicts are in the run record of run 013.
+a951e79 was placed, its clock tree built and its nets globally routed
+exactly as in run 013, and only the routed ECO differs. It leaves 3,610
+hold buffers in place of 7,941, which is 3.44% of the top's cell area
+in place of 6.81%.
+
+The release run of commit a951e79 gave SIGNOFF PASS at both levels,
+with 28 checks passed on the slice and 29 on the top. The project's own
+checks then passed on the same layouts: flat timing in every mode, the
+cell shares, the scan shift and the four-state run. The layout of
+commit a951e79 has therefore passed sign-off.
 
 1 Outline and pins
 ==================
@@ -43,7 +54,7 @@ the 245,000 um2 limit). Slices 0 to 3 form the bottom row and slices 4
 to 7 the top row, and the spine between them runs the full width from
 y = 153.384 um to 203.424 um. The signal pins by interface are listed
 below, as read from the PINS section of the routed DEF of commit
-6b3bb32. Positions are measured along the edge from the south-west
+a951e79. Positions are measured along the edge from the south-west
 corner.
 
 ======================  ==========================  =====  ===============  =====  ==========================
@@ -69,18 +80,21 @@ The clock pins are placed at fixed points. The other signal pins are
 placed by the pin placer inside their edge regions in each build, so
 their positions and layers move between layouts. On the layout of run
 011, for example, rst_n stood at y = 172.908 um and axil_rst_n on M7 at
-x = 339.984 um. The edges and counts were the same. The chip must take
-the pin positions from the abstract LEF of the layout that it
-integrates.
+x = 339.984 um. The edges and counts were the same. The top of commit
+a951e79 keeps the placement of commit 6b3bb32, and the PINS sections of
+the two routed DEFs are identical. The chip must take the pin positions
+from the abstract LEF of the layout that it integrates.
 
 2 Clock insertion
 =================
 
 The neighbours balance their stream and register-port flops to the
-clock arrival at the engine's port registers. The arrivals below are
-propagated late arrivals of the rising edge without derates, on the
-top of commit 6b3bb32 with sign-off's extraction of that layout and
-the slices timed by their Liberty views. Each corner ran in a separate
+clock arrival at the engine's port registers. The arrivals below were
+measured on the top of commit 6b3bb32. The top of commit a951e79 was
+placed and its tree built as in that layout, and its arrivals were not
+measured again. They are propagated late arrivals of the rising edge
+without derates, with sign-off's extraction of commit 6b3bb32 and the
+slices timed by their Liberty views. Each corner ran in a separate
 session of the router's timer, with the constraints' driving cell
 (BUFx4_ASAP7_75t_L) on clk and axil_clk. The corners are SS (0.63 V,
 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each cell at min /
@@ -125,30 +139,39 @@ earliest early arrival, u_regs registers on the ports  541.4   388.9   300.5
 
 The axil_clk registers are clocked 22.4 ps after the top's clk
 registers at SS and 21.1 ps before them at FF (late means), and flat
-timing reads 25.3 ps at SS. The axil_clk line is built of cells and
-the clk branches mostly of wire, as the design plan, section 6.2,
-explains. A host that balances its AXI4-Lite flops at one corner must
-allow for that shift at the other.
+timing of commit a951e79 reads 25.3 ps at SS. The axil_clk line is
+built of cells and the clk branches mostly of wire, as the design plan,
+section 6.2, explains. A host that balances its AXI4-Lite flops at one
+corner must allow for that shift at the other.
 
 With an ideal edge at the pins instead of the BUFx4 driver, the late
 arrivals of the first table are 8.2 to 8.4 ps earlier at SS, 5.5 to
 5.8 ps at TT and 4.2 to 4.3 ps at FF.
 
 The clock budget allows 640 ps from a clock pin to any sink. Across
-the whole engine, with the slices' registers taken from the
-clock-tree paths of their Liberty views, the rising edge of clk
+the whole engine of commit 6b3bb32, with the slices' registers taken
+from the clock-tree paths of their Liberty views, the rising edge of clk
 arrives between 492.4 ps (earliest early arrival, at a register of
 u_sequencer in the top) and 579.5 ps (latest late arrival) at SS,
 366.9 and 441.0 ps at TT, and 296.5 and 361.6 ps at FF. The latest
 sink of either clock is u_port1.top_pot_data[100] on clk, at 579.5 ps
 at SS, 60.5 ps inside the cap.
 
-Flat timing of the same layout reads both levels' netlists with
-sign-off's extraction of each. It places the latest sink at the same
-register, at 576.5 ps, with a skew of 64.3 ps across the engine. The
-taps lie between 237.8 and 249.2 ps at SS (a spread of 11.4 ps), and
-the top's registers are clocked 11.2 ps after the mean of the slices'
-registers.
+Flat timing of commit a951e79 (run 014) reads both levels' netlists
+with sign-off's extraction of each. It places the latest sink at the
+same register, at 576.6 ps, with a skew of 64.4 ps across the engine,
+0.1 ps off the flat figures of commit 6b3bb32. The taps lie between
+237.9 and 249.1 ps at SS (a spread of 11.2 ps), the worst skew within a
+slice is 19.9 ps (u_slice7), and the top's registers are clocked
+11.1 ps after the mean of the slices' registers.
+
+The sign-off command's clocks check, in the release run of commit
+a951e79, counts a clock latency of 558.4 ps, which is the mean arrival
+of the axil_clk registers at SS, and a skew of 61.5 ps. Its mean arrival
+of the clk registers at SS is 535.6 ps. Every port register lies within
+24.2 ps of its clock's mean on clk (u_reset.top_rst_n at SS, against
+33.3 ps allowed in the func mode) and within 6.6 ps on axil_clk (at FF,
+against 66.7 ps).
 
 3 Port budgets
 ==============
@@ -224,7 +247,7 @@ specification, sections 6.1 to 6.3.
 
 All flops of both levels are SDFH scan flops with their scan enable on
 scan_en, and the clock gates take scan_en as their test enable. Chain i
-runs from scan_in[i] to scan_out[i]. The chains of commit 6b3bb32,
+runs from scan_in[i] to scan_out[i]. The chains of commit a951e79,
 traced through the routed netlists of the top and of the slice, are
 listed below.
 
@@ -239,10 +262,10 @@ top, register file       [35]            axil_clk  1      1,029
 The 36 chains hold 85,008 flops. On the layout of run 011 the top's
 clk chains held 3,832 flops each, so the lengths follow the layout.
 SDFH has QN only, so the polarity of a chain follows the number of
-flops and inverters on it. All 36 chains of commit 6b3bb32 invert,
-whereas the three top clk chains of run 011 did not. A tester takes
-lengths and polarities from the chain table that the shift check
-writes for the layout in use.
+flops and inverters on it. All 36 chains of commit a951e79 invert, as
+did those of commit 6b3bb32, whereas the three top clk chains of run
+011 did not. A tester takes lengths and polarities from the chain table
+that the shift check writes for the layout in use.
 
 The chains shift at 200 MHz, both clocks at 5,000 ps with rising edges
 aligned, and the scan ports then have 1,000 ps on each side. In
@@ -251,12 +274,11 @@ chain pass an AND with scan_en, so scan_out reads 0 and scan_in is
 ignored while scan_en is low.
 
 The shift simulation (design plan, section 9.2) passed all 36 chains
-of commit 6b3bb32 in 8,114 cycles, and those of run 011 in 7,856
-cycles. It runs without timing. The sign-off command's slack check
-timed the shift mode on the same layout, with a worst setup slack of
-2,746.1 ps at SS and a worst hold slack of 5.6 ps at FF. Flat timing
-of the shift mode misses hold by 1.2 ps at SS on one AXI4-Lite input
-(section 9).
+of commit a951e79 in 8,114 cycles in the release run, and those of run
+011 in 7,856 cycles. It runs without timing. The sign-off command's
+slack check timed the shift mode on the same layout, with a worst setup
+slack of 2,747.6 ps at SS and a worst hold slack of 4.0 ps at FF. Flat
+timing of the shift mode meets hold by 5.8 ps at SS and 4.6 ps at FF.
 
 6 Power
 =======
@@ -286,28 +308,27 @@ over the full height, pinned along their whole length and at both ends
 (186 pin shapes), with VDD from x = 13.284 to 672.084 um and VSS from
 x = 7.884 to 666.684 um. Each net also has 33 horizontal M8 straps
 that reach the west and east edges (66 pin shapes). The figures are
-the same on commit 6b3bb32 and on run 011.
+the same on commits a951e79 and 6b3bb32 and on run 011.
 
 The static drop limit of 2% a rail is divided into 0.5% in the slice
-and 1.5% in the top. The sign-off command measured the slice's figures
-below on run 011, at 0.70 V with 2.5 mW for each SRAM.
+and 1.5% in the top. The sign-off command measured the figures below at
+0.70 V with 2.5 mW for each SRAM, the slice's on run 011 and the top's
+in the release run of commit a951e79.
 
 =======  ============================  ======  ================  ==========================
 Level    Sources                       Net     Drop              Worst point
 =======  ============================  ======  ================  ==========================
 slice    its 29 M7 pin shapes a net    VDD     0.317%, 2.22 mV   clkbuf_leaf_84_clk
 \                                      VSS     0.352%, 2.47 mV   clkbuf_leaf_84_clk
+top      its 186 M9 pin shapes a net   VDD     1.331%, 9.31 mV   over u_slice0
+\                                      VSS     1.235%, 8.65 mV   over u_slice7
 =======  ============================  ======  ================  ==========================
 
-The top's analysis feeds all 186 M9 pin shapes of each net and counts
-each slice at 97.8 mW, sign-off's power figure for the slice, and the
-engine at 805 mW in all. The top's drop on the layout of commit
-6b3bb32 is given in the run record of run 013. On an earlier layout,
-that of pass 6 in run 012, the top read 1.331% on VDD and 1.235% on
-VSS, with the peaks under the slices, whose current crosses the top's
-M8 and M9 straps and vias. The top's earlier figures, 0.589% on run
-011 and 0.663% on that same layout, gave the slices no current and so
-left their drop out.
+The top's analysis counts each slice at 97.8 mW, sign-off's power
+figure for the slice, and the engine at 805.6 mW in all (release run
+of commit a951e79). The peaks lie over the slices, whose current
+crosses the top's M8 and M9 straps and vias. The top's figure of run
+011, 0.589%, gave the slices no current and so left their drop out.
 
 These figures assume that the chip's supply reaches each M9 strap of
 the engine at its full potential, because the analysis feeds all M9
@@ -330,10 +351,10 @@ top     M1 to M7, the H-tree on M6 and M7   M1, M2 and M5 to M7 in the spine and
                                             channels, M8 and M9 over the whole engine
 ======  ==================================  ======================================
 
-On run 011 the routing check found no signal net above M7 and no
-supply above M9, and the top used 22,941 um of M7 out of 841,018 um of
-signal wire. The top of commit 6b3bb32 routes signals on M1 to M7
-only.
+In the release run of commit a951e79 the routing check found no signal
+net above M7 and no supply above M9, and the top used 22,022 um of M7
+out of 879,146 um of signal wire. On run 011 it used 22,941 um of
+841,018 um.
 
 The chip may route nothing over the engine on M1 to M9. M8 and M9 carry
 the engine's supply straps over its whole area, and the abstract LEF
@@ -405,9 +426,9 @@ that reads the mode file, so the mean and the pin differ from those of
 sign-off's shift sessions, which take the mean over all registers as
 in the func mode.
 
-On run 011 and on commit 6b3bb32 sign-off's three SPEF corners are
-one extraction with the kit's rules, so the copies have the same
-content, and the manifest notes it. The SRAM fakeram_256x64 is an
+On run 011 and on commits 6b3bb32 and a951e79 sign-off's three SPEF
+corners are one extraction with the kit's rules, so the copies have the
+same content, and the manifest notes it. The SRAM fakeram_256x64 is an
 empty cell in both GDS files, because the kit gives it as LEF and
 Liberty only. The target does not check that sign-off's parasitics
 belong to the routed databases that it reads, so it must run after the
@@ -425,33 +446,34 @@ The items below bound the figures of this document.
   1.10, and a power of 2.5 mW assumed for the IR analysis. Figures that
   rest on it (slice timing, the slices' clock-tree paths in section 2,
   the drop in section 6) are estimates.
-- The insertion delays of section 2 are timed hierarchically on
-  sign-off's extraction of commit 6b3bb32, one set of parasitics for
-  all three corners.
-- The sign-off command's slack and electrical checks on commit 6b3bb32
-  read a worst setup slack of +18.0 ps at SS and a worst hold slack of
-  +5.6 ps at FF over both modes, and all 13 electrical items passed.
-  The flow's own report, on its own extraction, reads setup +7.7 ps at
+- The insertion delays of the tables of section 2 are timed
+  hierarchically on sign-off's extraction of commit 6b3bb32, one set of
+  parasitics for all three corners, and were not timed again on commit
+  a951e79. Flat timing of the two layouts differs by at most 0.1 ps in
+  the insertion, the skew and the tap arrivals.
+- The sign-off command's slack and electrical checks on commit a951e79
+  read a worst setup slack of +19.2 ps at SS and a worst hold slack of
+  +4.0 ps at FF over both modes, and all 13 electrical items passed.
+  The flow's own report, on its own extraction, reads setup +13.3 ps at
   SS and a hold slack at FF that rounds to zero (-0.0 ps).
-- Flat timing of commit 6b3bb32 meets setup by 10.2 ps at SS and hold
-  by 5.0 ps at FF in the func mode. In the shift mode and with scan_en
-  free it misses hold by 1.2 ps at SS, from s_axil_wdata[9] into
-  u_regs.data_q[9], where the sign-off command's hierarchical check
-  reads +10.6 ps on the same path. The input delay counts from a
-  register near the mean clk arrival, and in flat timing that mean
-  takes in the slices' registers, which are clocked 11.2 ps before the
-  top's, so the path starts 11.3 ps earlier. Every other flat check
-  passed. The release run's verdicts are in the run record of run 013.
-- The top's drop on commit 6b3bb32 is left to the release run. The
-  1.331% of section 6 is of an earlier layout, that of pass 6 in
-  run 012.
+- Flat timing of commit a951e79 meets setup by 15.4 ps at SS, and hold
+  by 5.8 ps at SS and 4.6 ps at FF in the func mode, in the shift mode
+  and with scan_en free. It counts the register port's input delays
+  from a register near the mean clk arrival of all registers, which the
+  slices' registers dominate and which lies earlier than the top's own.
+  The routed ECO therefore holds the AXI4-Lite inputs 15 ps before the
+  top's clk mean, to avoid the 1.2 ps hold miss that flat timing found
+  on commit 6b3bb32.
+- The DRC deck of the top's release run covered 497 of the die's 2,484
+  windows, and the markers of 14 rules that stock blocks also break
+  were not judged.
 - The routed top's equivalence to the RTL is proved in CI as a chain,
   from the RTL to the placed top and from the placed to the routed
-  top. This document gives no result of it on commit 6b3bb32.
+  top. CI on commit a951e79 proved both steps.
 - The static IR analysis feeds all M9 pin shapes as ideal sources,
   counts each slice at a fixed 97.8 mW in the top's run, and models no
   package. No dynamic drop was analysed.
 - Scan is checked for shift only. No test patterns were generated, and
   capture is timed only as the func mode.
-- The hand-off set of commit 6b3bb32 was not written for this
+- The hand-off set of commit a951e79 was not written for this
   document.

@@ -203,7 +203,8 @@ design is signed off on this run. ``make views`` on the same build
 wrote 27 files; every hand-off SDC read alone matched its mode file, and
 the engine's Liberty arcs lay within 1.21 ps of flat timing.
 ``make check`` in a clean clone with an empty HOME passed in 25 minutes
-37 seconds on commit a951e79, beside the sign-off runs.
+37 seconds on commit a951e79, beside the sign-off runs, and in 22
+minutes 41 seconds on commit 1d6e3b4.
 
 5 Not run
 =========

@@ -5,6 +5,7 @@
 module msm_axil_regs (
   input  logic                        axil_clk,
   input  logic                        axil_rst_n,
+  input  logic                        scan_en,
 
   // AXI4-Lite slave
   // verilator lint_off UNUSEDSIGNAL
@@ -258,7 +259,17 @@ module msm_axil_regs (
 
   // Configuration -----------------------------------------------------
 
-  always_ff @(posedge axil_clk) begin
+  // The configuration registers are clocked only for a write or a reset
+  logic config_clk;
+
+  msm_clock_gate u_config_gate (
+    .clk         (axil_clk),
+    .enable      (write_accept | ~axil_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!axil_rst_n) begin
       nx_q     <= 5'd24;
       ny_q     <= 5'd24;

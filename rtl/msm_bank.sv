@@ -4,6 +4,7 @@
 
 module msm_bank (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -11,9 +12,21 @@ module msm_bank (
   output logic [191:0] rdata
 );
 
+  // Each SRAM is clocked only in the cycles it is accessed, since its
+  // clock pin draws the same power whether or not ce is set. ce stays
+  // on the SRAM, so a gate held open in shift changes no content.
   for (genvar i = 0; i < 3; i++) begin : g_ram
+    logic ram_clk;
+
+    msm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ce),
+      .test_enable (scan_en),
+      .gated_clk   (ram_clk)
+    );
+
     msm_sram_256x64 u_ram (
-      .clk   (clk),
+      .clk   (ram_clk),
       .ce    (ce),
       .we    (we),
       .addr  (addr),

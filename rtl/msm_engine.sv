@@ -76,6 +76,7 @@ module msm_engine (
   msm_axil_regs u_regs (
     .axil_clk          (axil_clk),
     .axil_rst_n        (axil_rst_n),
+    .scan_en           (scan_en),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
@@ -162,6 +163,7 @@ module msm_engine (
     .clk              (clk),
     .rst_n            (top_rst_n),
     .rst_pin_n        (rst_n),
+    .scan_en          (scan_en),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tready    (s_axis_tready),

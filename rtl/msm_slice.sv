@@ -294,44 +294,58 @@ module msm_slice #(
   logic [191:0] pot_wdata;
   logic [191:0] pot_rdata;
 
-  always_ff @(posedge clk) begin
+  // The charge word register loads only with a charge beat
+  logic chg_wdata_clk;
+
+  msm_clock_gate u_gate_chg_wdata (
+    .clk         (clk),
+    .enable      (chg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (chg_wdata_clk)
+  );
+
+  always_ff @(posedge chg_wdata_clk) begin
     chg_wdata <= chg_data;
   end
 
   msm_bank u_chg (
-    .clk   (clk),
-    .ce    (chg_ce),
-    .we    (chg_we),
-    .addr  (chg_port_addr),
-    .wdata (chg_wdata),
-    .rdata (chg_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (chg_ce),
+    .we      (chg_we),
+    .addr    (chg_port_addr),
+    .wdata   (chg_wdata),
+    .rdata   (chg_rdata)
   );
 
   msm_bank u_wk1 (
-    .clk   (clk),
-    .ce    (wk1_ce),
-    .we    (wk1_we),
-    .addr  (wk1_addr),
-    .wdata (wk1_wdata),
-    .rdata (wk1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (wk1_ce),
+    .we      (wk1_we),
+    .addr    (wk1_addr),
+    .wdata   (wk1_wdata),
+    .rdata   (wk1_rdata)
   );
 
   msm_bank u_wk2 (
-    .clk   (clk),
-    .ce    (wk2_ce),
-    .we    (wk2_we),
-    .addr  (wk2_addr),
-    .wdata (wk2_wdata),
-    .rdata (wk2_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (wk2_ce),
+    .we      (wk2_we),
+    .addr    (wk2_addr),
+    .wdata   (wk2_wdata),
+    .rdata   (wk2_rdata)
   );
 
   msm_bank u_pot (
-    .clk   (clk),
-    .ce    (pot_ce),
-    .we    (pot_we),
-    .addr  (pot_port_addr),
-    .wdata (pot_wdata),
-    .rdata (pot_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pot_ce),
+    .we      (pot_we),
+    .addr    (pot_port_addr),
+    .wdata   (pot_wdata),
+    .rdata   (pot_rdata)
   );
 
   logic chg_word_clk;

@@ -115,7 +115,18 @@ module msm_slice_port (
 
   // Potential word ----------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // Loaded only with a word from the slice, which sends pot_valid with
+  // it. The gather chain reads the word only while top_pot_valid is set.
+  logic pot_clk;
+
+  msm_clock_gate u_pot_gate (
+    .clk         (clk),
+    .enable      (pot_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pot_clk)
+  );
+
+  always_ff @(posedge pot_clk) begin
     top_pot_data <= pot_data;
   end
 

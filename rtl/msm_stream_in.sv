@@ -6,6 +6,7 @@ module msm_stream_in (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                rst_pin_n,
+  input  logic                scan_en,
 
   input  logic [191:0]        s_axis_tdata,
   input  logic                s_axis_tvalid,
@@ -138,13 +139,22 @@ module msm_stream_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_accept) begin
-      in_data <= port_data;
-      in_w    <= pos_w;
-      in_y    <= pos_y;
-      in_z    <= pos_z;
-    end
+  // The charge path is clocked only while beats arrive, since a load
+  // takes a small share of a level.
+  logic in_clk;
+
+  msm_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (beat_accept),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data <= port_data;
+    in_w    <= pos_w;
+    in_y    <= pos_y;
+    in_z    <= pos_z;
   end
 
   // Address and zero fill ---------------------------------------------
@@ -173,19 +183,46 @@ module msm_stream_in (
     if (!rst_n) begin
       column_valid <= '0;
     end else begin
-      column_valid <= {column_valid[2:0], in_valid};
+      column_valid <= column_take;
     end
   end
 
-  always_ff @(posedge clk) begin
-    column_slice[0] <= in_z[2:0];
-    column_addr[0]  <= in_addr;
-    column_data[0]  <= in_masked;
-    for (int c = 1; c < 4; c++) begin
-      column_slice[c] <= column_slice[c-1];
-      column_addr[c]  <= column_addr[c-1];
-      column_data[c]  <= column_data[c-1];
+  // A stage is clocked only when a valid beat moves into it. Its
+  // content is read only while its valid bit is set.
+  logic [3:0] column_take;
+
+  assign column_take = {column_valid[2:0], in_valid};
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic          stage_clk;
+    logic [2:0]    stage_slice;
+    logic [7:0]    stage_addr;
+    logic [191:0]  stage_data;
+
+    msm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (column_take[c]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    if (c == 0) begin : g_first
+      always_ff @(posedge stage_clk) begin
+        stage_slice <= in_z[2:0];
+        stage_addr  <= in_addr;
+        stage_data  <= in_masked;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk) begin
+        stage_slice <= column_slice[c-1];
+        stage_addr  <= column_addr[c-1];
+        stage_data  <= column_data[c-1];
+      end
     end
+
+    assign column_slice[c] = stage_slice;
+    assign column_addr[c]  = stage_addr;
+    assign column_data[c]  = stage_data;
   end
 
   // Slice s sits in column s mod 4

@@ -149,30 +149,53 @@ module msm_stream_out (
 
   logic [3:0]          gather_valid;
   logic [3:0][191:0]   gather_data;
+  logic [3:0]          gather_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gather_valid <= '0;
     end else begin
-      gather_valid[3] <= pot_valid[3] | pot_valid[7];
-      for (int c = 0; c < 3; c++) begin
-        gather_valid[c] <= pot_valid[c] | pot_valid[c+4] | gather_valid[c+1];
-      end
+      gather_valid <= gather_take;
     end
   end
 
-  // Slots are aligned, so at most one word enters a stage in a cycle
-  always_ff @(posedge clk) begin
-    gather_data[3] <= pot_valid[3] ? pot_data[3] : pot_data[7];
-    for (int c = 0; c < 3; c++) begin
-      if (pot_valid[c]) begin
-        gather_data[c] <= pot_data[c];
-      end else if (pot_valid[c+4]) begin
-        gather_data[c] <= pot_data[c+4];
-      end else begin
-        gather_data[c] <= gather_data[c+1];
+  // A stage is clocked only when a valid word enters it, and is read
+  // only while its valid bit is set
+  assign gather_take[3] = pot_valid[3] | pot_valid[7];
+
+  for (genvar c = 0; c < 3; c++) begin : g_take
+    assign gather_take[c] = pot_valid[c] | pot_valid[c+4] | gather_valid[c+1];
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_gather
+    logic          stage_clk;
+    logic [191:0]  stage_data;
+
+    msm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gather_take[c]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    // Slots are aligned, so at most one word enters a stage in a cycle
+    if (c == 3) begin : g_last
+      always_ff @(posedge stage_clk) begin
+        stage_data <= pot_valid[3] ? pot_data[3] : pot_data[7];
+      end
+    end else begin : g_inner
+      always_ff @(posedge stage_clk) begin
+        if (pot_valid[c]) begin
+          stage_data <= pot_data[c];
+        end else if (pot_valid[c+4]) begin
+          stage_data <= pot_data[c+4];
+        end else begin
+          stage_data <= gather_data[c+1];
+        end
       end
     end
+
+    assign gather_data[c] = stage_data;
   end
 
   // Credit FIFO -------------------------------------------------------

@@ -62,26 +62,34 @@ set axil_offset 20.0
 set line_cell BUFx2_ASAP7_75t_L
 set head_cell BUFx8_ASAP7_75t_L
 set sample_size 64
-set roots [lsort [dict keys $branches]]
-set at [lsearch -exact $roots htree_axil]
-if {$at >= 0} {
-  set roots [concat [lreplace $roots $at $at] htree_axil]
-}
-foreach root $roots {
+#
+# A clock gate on axil_clk hangs below the axil_clk root, so its line
+# goes in after the root's own.
+set clk_roots {}
+set axil_roots {}
+foreach root [lsort [dict keys $branches]] {
   if {$root eq ""} {
     utl::error FLW 962 "Registers outside every branch of the H-tree."
   }
+  set gate [$block findInst $root]
+  if {$root eq "htree_axil"} {
+    set axil_roots [linsert $axil_roots 0 $root]
+  } elseif {$gate ne "NULL" && [branch_root [[$gate findITerm CLK] getNet]] eq "htree_axil"} {
+    lappend axil_roots $root
+  } else {
+    lappend clk_roots $root
+  }
+}
+foreach root [concat $clk_roots $axil_roots] {
   set pins [dict get $branches $root]
   set sample [lrange $pins 0 [expr {$sample_size - 1}]]
   set clock clk
   set goal $target
-  if {$root eq "htree_axil"} {
+  if {$root in $axil_roots} {
     set clock axil_clk
     set clk_pins {}
-    dict for {other other_pins} $branches {
-      if {$other ne "htree_axil"} {
-        lappend clk_pins {*}[lrange $other_pins 0 7]
-      }
+    foreach other $clk_roots {
+      lappend clk_pins {*}[lrange [dict get $branches $other] 0 7]
     }
     set goal [expr {[mean [lmap pin $clk_pins {arrival $pin clk}]] + $axil_offset}]
   }

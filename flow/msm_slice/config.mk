@@ -72,8 +72,10 @@ export POST_CTS_TCL             = $(PROJECT_ROOT)/flow/msm_slice/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
 export SLICE_SDC                = $(PROJECT_ROOT)/constraints/msm_slice.sdc
 
-# Both corners are repaired. Hold keeps 5 ps for the top's flat timing.
-export HOLD_SLACK_MARGIN        = 5
+# Both corners are repaired. Hold keeps 8 ps, of which about 5 ps is
+# lost to routing on input paths into late gated branches, and the rest
+# is for the top's flat timing.
+export HOLD_SLACK_MARGIN        = 8
 
 # =====================================================================
 # Routing

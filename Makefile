@@ -260,6 +260,7 @@ slice-report:
 # =====================================================================
 include flow/msm_engine/engine.mk
 include flow/msm_engine/analysis.mk
+include flow/power.mk
 
 # Equivalence of the last netlist of the flow with the RTL, both levels
 include tools/equiv.mk

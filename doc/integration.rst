@@ -380,9 +380,10 @@ msm_engine.v, msm_slice.v                      netlists without tap, filler and 
 msm_engine_physical.v, msm_slice_physical.v    netlists with them
 msm_engine_{SS,TT,FF}.lib, msm_slice_*.lib     timing views, one corner each
 msm_engine_{SS,TT,FF}.spef, msm_slice_*.spef   sign-off's extraction, one file a corner
-msm_engine_{func,shift}.sdc, msm_slice_*.sdc   constraints by mode, standalone
+msm_engine_{func,shift}_{SS,TT,FF}.sdc         constraints by mode and corner, standalone
+msm_slice_{func,shift}_{SS,TT,FF}.sdc          the same for the slice
 msm_{engine,slice}_sdc_standalone.txt          each mode SDC read alone against its mode
-                                               file at SS, within 0.01 ps
+                                               file at its own corner, within 0.01 ps
 msm_engine_liberty_vs_flat.txt                 the engine's stream port arcs at SS and FF
                                                against flat timing, within 2 ps
 MANIFEST.csv                                   each file with its level, view, corner or
@@ -396,35 +397,60 @@ macros. On run 011 that view put the top's clock 2.1 ps later at SS
 and its stream port arcs up to 3.6 ps off flat timing. The timing views
 are written from the constraints without their set_driving_cell lines.
 
-The mode SDCs stand alone. Each is written by the timer after it has
-read the project's mode file on sign-off's database of the routed
-level, with sign-off's SS extraction and the clock tree taken as
-built. In that session sign-off's SDC procedure at_mean_arrival picks
-the register clock pin nearest the mean arrival of each clock's
-registers, and the written file names that pin with -reference_pin in
-every port budget. The file sources no other file and holds no Tcl
-procedure. Its clocks, uncertainty, derates, case analysis, driving
-cell, load and budgets are those of section 3, with every port listed
-by name and the clocks propagated. The reference pins belong to the
-layout, so the SDCs must be used with the netlists and SPEF of the same
-hand-off set.
+The mode SDCs stand alone. One is written for each mode at each of
+sign-off's corners, SS, TT and FF, by the timer, after it has read the
+project's mode file on sign-off's database of the routed level with
+that corner's libraries, sign-off's extraction of that corner and the
+clock tree taken as built. The top is read with the slice's Liberty
+view of the same corner. Every corner has a session of its own. In that
+session sign-off's SDC procedure at_mean_arrival picks the register
+clock pin nearest the mean arrival of each clock's registers, and the
+written file names that pin with -reference_pin in every port budget.
+The file sources no other file and holds no Tcl procedure. Its clocks,
+uncertainty, derates, case analysis, driving cell, load and budgets
+are those of section 3, with every port listed by name and the clocks
+propagated. The reference pins belong to the layout and to the corner,
+so each SDC must be used with the netlists and SPEF of the same
+hand-off set and with the libraries of its own corner.
 
-A fresh session then reads each written SDC alone on the same database
-and extraction. ``make views`` stops unless the file has no source line
-and the session gives the worst setup and hold slack of every clock,
-and of every port, within 0.01 ps of the session that read the mode
-file. The two check tables list both sets of slacks and the reference
-pin of each clock and mode.
+A fresh session at the same corner then reads each written SDC alone
+on the same database and extraction. ``make views`` stops unless the
+file has no source line and the session gives the worst setup and hold
+slack of every clock, and of every port, within 0.01 ps of the session
+that read the mode file. The two check tables list both sets of
+slacks and the reference pin of each clock, mode and corner.
 
-The pins are resolved at SS. In the func mode they are the pins that
-the sign-off command's own SS sessions name. The command resolves each
-corner in a session of its own and names other registers near the mean
-at TT and FF, so at those corners the hand-off SDCs count the budgets
-from a point a little off sign-off's. In the shift mode, scan_en at 1
-leaves most of the slice's registers without a clock edge in a session
-that reads the mode file, so the mean and the pin differ from those of
-sign-off's shift sessions, which take the mean over all registers as
-in the func mode.
+The SDC part of the target (``make views-sdc``) was run on the sign-off
+databases and extraction of the release run of commit a951e79. Its
+files are listed below. Every file passed the check above at its own
+corner, with a difference of 0.000 ps in every clock's and every
+port's slack. The last column compares the clk reference pin with the
+one that the sign-off command's own session of the same mode and
+corner names.
+
+======  =====  ===============================  =====  ===================================
+Level   Mode   Files                            Ports  clk reference pin
+======  =====  ===============================  =====  ===================================
+slice   func   msm_slice_func_{SS,TT,FF}.sdc    721    sign-off's at every corner
+slice   shift  msm_slice_shift_{SS,TT,FF}.sdc   721    another register at every corner
+engine  func   msm_engine_func_{SS,TT,FF}.sdc   574    sign-off's at every corner
+engine  shift  msm_engine_shift_{SS,TT,FF}.sdc  574    another register at every corner
+======  =====  ===============================  =====  ===================================
+
+The register differs from corner to corner in every mode, although
+sign-off's three SPEF files are one extraction, so the libraries alone
+move the mean arrival. The engine's axil_clk budgets in the func mode
+name sign-off's pin at every corner as well. In the shift mode every
+budget of the engine counts from clk, as in sign-off's shift sessions.
+A copy of msm_slice_func_TT.sdc that named the SS file's pin in place
+of its own failed the check at TT, with 2.84 ps less clk setup slack
+than the mode file and 1,441 port setup or hold slacks off, so each
+file holds at its own corner only.
+
+In the shift mode, scan_en at 1 leaves most of the slice's registers
+without a clock edge in a session that reads the mode file, so the mean
+and the pin differ from those of sign-off's shift sessions, which take
+the mean over all registers as in the func mode.
 
 On run 011 and on commits 6b3bb32 and a951e79 sign-off's three SPEF
 corners are one extraction with the kit's rules, so the copies have the
@@ -432,7 +458,8 @@ same content, and the manifest notes it. The SRAM fakeram_256x64 is an
 empty cell in both GDS files, because the kit gives it as LEF and
 Liberty only. The target does not check that sign-off's parasitics
 belong to the routed databases that it reads, so it must run after the
-sign-off command on the same layouts. This document did not run it.
+sign-off command on the same layouts. Only its SDC part was run for
+this document.
 
 9 What was run and what was not
 ===============================
@@ -475,5 +502,5 @@ The items below bound the figures of this document.
   package. No dynamic drop was analysed.
 - Scan is checked for shift only. No test patterns were generated, and
   capture is timed only as the func mode.
-- The hand-off set of commit a951e79 was not written for this
-  document.
+- Of the hand-off set of commit a951e79 only the mode SDCs were
+  written for this document.

@@ -24,22 +24,27 @@ endif
 # =====================================================================
 # Inputs
 # =====================================================================
-VIEWS_SLICE_DB    = $(SLICE_RESULTS)/6_final.odb
-VIEWS_SLICE_DEF   = $(SLICE_RESULTS)/6_final.def
-VIEWS_SLICE_GDS   = $(SLICE_RESULTS)/6_final.gds
-VIEWS_ENGINE_DB   = $(ENGINE_RESULTS)/6_final.odb
-VIEWS_ENGINE_DEF  = $(ENGINE_RESULTS)/6_final.def
-VIEWS_ENGINE_GDS  = $(ENGINE_RESULTS)/6_final.gds
-VIEWS_SLICE_SLOW  = $(SLICE_ABSTRACT)/msm_slice_slow.lib
+VIEWS_SLICE_RESULTS  ?= $(SLICE_RESULTS)
+VIEWS_ENGINE_RESULTS ?= $(ENGINE_RESULTS)
+VIEWS_SLICE_ABSTRACT ?= $(SLICE_ABSTRACT)
+VIEWS_SLICE_DB        = $(VIEWS_SLICE_RESULTS)/6_final.odb
+VIEWS_SLICE_DEF       = $(VIEWS_SLICE_RESULTS)/6_final.def
+VIEWS_SLICE_GDS       = $(VIEWS_SLICE_RESULTS)/6_final.gds
+VIEWS_ENGINE_DB       = $(VIEWS_ENGINE_RESULTS)/6_final.odb
+VIEWS_ENGINE_DEF      = $(VIEWS_ENGINE_RESULTS)/6_final.def
+VIEWS_ENGINE_GDS      = $(VIEWS_ENGINE_RESULTS)/6_final.gds
 
-# Sign-off extracts every corner of the kit, SS, TT and FF.
+# Sign-off extracts every corner of the kit, SS, TT and FF, and times
+# the top with the slice's Liberty view of the same corner.
 VIEWS_CORNERS    := SS TT FF
 views_libs        = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter FF,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+views_slice_lib   = $(VIEWS_SLICE_ABSTRACT)/msm_slice_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical)).lib
 
 VIEWS_INPUTS = $(VIEWS_SLICE_DB) $(VIEWS_SLICE_DEF) $(VIEWS_SLICE_GDS) \
-  $(VIEWS_ENGINE_DB) $(VIEWS_ENGINE_DEF) $(VIEWS_ENGINE_GDS) $(VIEWS_SLICE_SLOW) \
+  $(VIEWS_ENGINE_DB) $(VIEWS_ENGINE_DEF) $(VIEWS_ENGINE_GDS) \
   $(VIEWS_SIGNOFF_DB_SLICE) $(VIEWS_SIGNOFF_DB_ENGINE) \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SPEF_SLICE)/$(corner).spef $(VIEWS_SPEF_ENGINE)/$(corner).spef)
+  $(foreach corner,$(VIEWS_CORNERS),$(call views_slice_lib,$(corner)) \
+    $(VIEWS_SPEF_SLICE)/$(corner).spef $(VIEWS_SPEF_ENGINE)/$(corner).spef)
 
 # Physical-only cells, the SRAM that the kit gives without a layout,
 # and the layers of the engine's supply pins
@@ -76,17 +81,22 @@ views-inputs:
 	@mkdir -p $(VIEWS_LOGS) $(VIEWS_WORK)
 
 # =====================================================================
-# SDC by mode
+# SDC by mode and corner
 # =====================================================================
 # Each mode file is read on sign-off's database of its routed level
-# with sign-off's SS parasitics and the tree taken as built, so that
-# its port budgets find their reference pins through sign-off's SDC
-# helper, and the timer writes the result back as plain SDC. A fresh
-# session reads the written file alone, and the views stop unless it
-# gives every clock's worst setup and hold slack, and every port's,
-# within VIEWS_SDC_PS of the mode file's. The top is timed with the
-# slice's Liberty view, as sign-off times it. The timing views take the
-# project's constraints without set_driving_cell.
+# with one corner's libraries, sign-off's parasitics of that corner and
+# the tree taken as built, so that its port budgets find their
+# reference pins through sign-off's SDC helper, and the timer writes
+# the result back as plain SDC. A fresh session at the same corner
+# reads the written file alone, and the views stop unless it gives
+# every clock's worst setup and hold slack, and every port's, within
+# VIEWS_SDC_PS of the mode file's. The top is timed with the slice's
+# Liberty view of the same corner, as sign-off times it. The timing
+# views take the project's constraints without set_driving_cell.
+#
+# Every corner gets its own file from sessions that load that corner
+# alone, because the register near the mean clock arrival that the
+# helper picks differs by corner.
 #
 # These sessions run in openroad, as sign-off's do. The helper takes
 # another way through the router's timer, and on the slice there it
@@ -94,74 +104,79 @@ views-inputs:
 # than sign-off's own choice.
 VIEWS_SIGNOFF_DB_SLICE  ?= $(CURDIR)/$(SIGNOFF_OUT)/msm_slice/layout/final.odb
 VIEWS_SIGNOFF_DB_ENGINE ?= $(CURDIR)/$(SIGNOFF_OUT)/msm_engine/layout/final.odb
-VIEWS_SDC_CORNER        := SS
+VIEWS_SDC_CORNERS       := $(VIEWS_CORNERS)
 VIEWS_SDC_PS            ?= 0.01
 VIEWS_SDC_TIMER         ?= openroad -exit -no_init -no_splash -threads $(THREADS)
-VIEWS_SDC_NOTE           = standalone: port budgets name the register clock pin that at_mean_arrival chose on sign-off's database at $(VIEWS_SDC_CORNER)
-VIEWS_SDC_CHECKED        = read alone and compared with the mode file at $(VIEWS_SDC_CORNER): worst setup and hold slack of every clock and port within $(VIEWS_SDC_PS) ps, no source line
+VIEWS_SDC_CHECKED        = read alone and compared with the mode file at its own corner: worst setup and hold slack of every clock and port within $(VIEWS_SDC_PS) ps, no source line
 
-views_sdc_libs_msm_slice   = $(SLOW_LIBS)
-views_sdc_libs_msm_engine  = $(SLOW_LIBS) $(VIEWS_SLICE_SLOW)
+views_sdc_libs_msm_slice   = $(call views_libs,$(1))
+views_sdc_libs_msm_engine  = $(call views_libs,$(1)) $(call views_slice_lib,$(1))
 views_sdc_db_msm_slice     = $(VIEWS_SIGNOFF_DB_SLICE)
 views_sdc_db_msm_engine    = $(VIEWS_SIGNOFF_DB_ENGINE)
-views_sdc_spef_msm_slice   = $(VIEWS_SPEF_SLICE)/$(VIEWS_SDC_CORNER).spef
-views_sdc_spef_msm_engine  = $(VIEWS_SPEF_ENGINE)/$(VIEWS_SDC_CORNER).spef
+views_sdc_spef_msm_slice   = $(VIEWS_SPEF_SLICE)/$(1).spef
+views_sdc_spef_msm_engine  = $(VIEWS_SPEF_ENGINE)/$(1).spef
 
-# $(call views_sdc_design,LEVEL)
-views_sdc_design = VIEWS_LIBS='$(views_sdc_libs_$(1))' VIEWS_DB=$(views_sdc_db_$(1)) \
-  VIEWS_SPEF=$(views_sdc_spef_$(1))
+# $(call views_sdc_each,FUNCTION)
+views_sdc_each = $(foreach level,msm_slice msm_engine,$(foreach mode,func shift,$(foreach \
+  corner,$(VIEWS_SDC_CORNERS),$(call $(1),$(level),$(mode),$(corner)))))
 
-# $(call views_sdc_write,LEVEL,MODE)
+# $(call views_sdc_design,LEVEL,CORNER)
+views_sdc_design = VIEWS_CORNER=$(2) VIEWS_LIBS='$(call views_sdc_libs_$(1),$(2))' \
+  VIEWS_DB=$(views_sdc_db_$(1)) VIEWS_SPEF=$(call views_sdc_spef_$(1),$(2))
+
+# $(call views_sdc_write,LEVEL,MODE,CORNER)
 define views_sdc_write
-	$(call views_session,sdc_$(1)_$(2)_mode, \
-	  $(call views_sdc_design,$(1)) VIEWS_KIND=mode VIEWS_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc \
-	  VIEWS_WRITTEN=$(VIEWS_WORK)/$(1)_$(2).written.sdc VIEWS_SLACK=$(VIEWS_WORK)/$(1)_$(2).mode.slack, \
+	$(call views_session,sdc_$(1)_$(2)_$(3)_mode, \
+	  $(call views_sdc_design,$(1),$(3)) VIEWS_KIND=mode VIEWS_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc \
+	  VIEWS_WRITTEN=$(VIEWS_WORK)/$(1)_$(2)_$(3).written.sdc \
+	  VIEWS_SLACK=$(VIEWS_WORK)/$(1)_$(2)_$(3).mode.slack, \
 	  flow/views/read_sdc.tcl,$(VIEWS_SDC_TIMER))
-	$(call views_script,sdc_$(1)_$(2),standalone --written $(VIEWS_WORK)/$(1)_$(2).written.sdc \
-	  --mode-file constraints/$(1)_$(2).sdc --layout $(views_sdc_db_$(1)) \
-	  --spef $(views_sdc_spef_$(1)) --out $(VIEWS_DIR)/$(1)_$(2).sdc)
+	$(call views_script,sdc_$(1)_$(2)_$(3),standalone --written $(VIEWS_WORK)/$(1)_$(2)_$(3).written.sdc \
+	  --mode-file constraints/$(1)_$(2).sdc --corner $(3) --layout $(views_sdc_db_$(1)) \
+	  --spef $(call views_sdc_spef_$(1),$(3)) --out $(VIEWS_DIR)/$(1)_$(2)_$(3).sdc)
+
 endef
 
-# $(call views_sdc_alone,LEVEL,MODE)
-views_sdc_alone = $(call views_session,sdc_$(1)_$(2)_alone, \
-  $(call views_sdc_design,$(1)) VIEWS_KIND=alone VIEWS_SDC=$(VIEWS_DIR)/$(1)_$(2).sdc \
-  VIEWS_SLACK=$(VIEWS_WORK)/$(1)_$(2).alone.slack, \
-  flow/views/read_sdc.tcl,$(VIEWS_SDC_TIMER))
+# $(call views_sdc_alone,LEVEL,MODE,CORNER)
+define views_sdc_alone
+	$(call views_session,sdc_$(1)_$(2)_$(3)_alone, \
+	  $(call views_sdc_design,$(1),$(3)) VIEWS_KIND=alone VIEWS_SDC=$(VIEWS_DIR)/$(1)_$(2)_$(3).sdc \
+	  VIEWS_SLACK=$(VIEWS_WORK)/$(1)_$(2)_$(3).alone.slack, \
+	  flow/views/read_sdc.tcl,$(VIEWS_SDC_TIMER))
+
+endef
 
 # $(call views_sdc_compare,LEVEL)
 views_sdc_compare = $(call views_script,sdc_check_$(1),sdc-check --level $(1) --limit $(VIEWS_SDC_PS) \
   --table $(VIEWS_DIR)/$(1)_sdc_standalone.txt \
-  $(foreach mode,func shift,--check $(mode) $(VIEWS_DIR)/$(1)_$(mode).sdc \
-    $(VIEWS_WORK)/$(1)_$(mode).mode.slack $(VIEWS_WORK)/$(1)_$(mode).alone.slack))
+  $(foreach mode,func shift,$(foreach corner,$(VIEWS_SDC_CORNERS), \
+    --check $(mode) $(corner) $(VIEWS_DIR)/$(1)_$(mode)_$(corner).sdc \
+    $(VIEWS_WORK)/$(1)_$(mode)_$(corner).mode.slack $(VIEWS_WORK)/$(1)_$(mode)_$(corner).alone.slack)))
 
 define views_sdc_check
-	$(call views_sdc_alone,msm_slice,func)
-	$(call views_sdc_alone,msm_slice,shift)
-	$(call views_sdc_alone,msm_engine,func)
-	$(call views_sdc_alone,msm_engine,shift)
+	$(call views_sdc_each,views_sdc_alone)
 	$(call views_sdc_compare,msm_slice)
 	$(call views_sdc_compare,msm_engine)
 endef
 
-# $(call views_sdc_entries,LEVEL,MODE)
-views_sdc_entries = --entry $(1)_$(2).sdc $(1) sdc $(2) constraints/$(1)_$(2).sdc constraints/$(1).sdc \
-  $(views_sdc_db_$(1)) $(views_sdc_spef_$(1)) $(filter-out $(SLOW_LIBS),$(views_sdc_libs_$(1))) \
-  --note $(1)_$(2).sdc "$(VIEWS_SDC_NOTE)"
+# $(call views_sdc_entries,LEVEL,MODE,CORNER)
+views_sdc_entries = --entry $(1)_$(2)_$(3).sdc $(1) sdc "$(2) $(3)" \
+  constraints/$(1)_$(2).sdc constraints/$(1).sdc $(views_sdc_db_$(1)) $(call views_sdc_spef_$(1),$(3)) \
+  $(filter-out $(call views_libs,$(3)),$(call views_sdc_libs_$(1),$(3))) \
+  --note $(1)_$(2)_$(3).sdc "standalone: port budgets name the register clock pin that at_mean_arrival chose on sign-off's database at $(3)"
 
 views-sdc: views-inputs
-	$(call views_sdc_write,msm_slice,func)
-	$(call views_sdc_write,msm_slice,shift)
-	$(call views_sdc_write,msm_engine,func)
-	$(call views_sdc_write,msm_engine,shift)
+	$(call views_sdc_each,views_sdc_write)
 	$(call views_script,sdc_msm_slice_model,sdc --mode-file constraints/msm_slice.sdc \
 	  --drop set_driving_cell --out $(VIEWS_WORK)/msm_slice_model.sdc)
 	$(call views_script,sdc_msm_engine_model,sdc --mode-file constraints/msm_engine.sdc \
 	  --drop set_driving_cell --out $(VIEWS_WORK)/msm_engine_model.sdc)
 	$(views_sdc_check)
 	$(call views_record,sdc, \
-	  $(foreach level,msm_slice msm_engine,$(foreach mode,func shift,$(call views_sdc_entries,$(level),$(mode))) \
-	    --entry $(level)_sdc_standalone.txt $(level) check $(VIEWS_SDC_CORNER) \
-	      $(VIEWS_DIR)/$(level)_func.sdc $(VIEWS_DIR)/$(level)_shift.sdc \
+	  $(call views_sdc_each,views_sdc_entries) \
+	  $(foreach level,msm_slice msm_engine, \
+	    --entry $(level)_sdc_standalone.txt $(level) check "$(VIEWS_SDC_CORNERS)" \
+	      $(foreach mode,func shift,$(foreach corner,$(VIEWS_SDC_CORNERS),$(VIEWS_DIR)/$(level)_$(mode)_$(corner).sdc)) \
 	    --note $(level)_sdc_standalone.txt "mode SDCs $(VIEWS_SDC_CHECKED)"))
 
 # The written SDCs of VIEWS_DIR again, against the mode files' slacks

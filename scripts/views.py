@@ -85,7 +85,8 @@ def manifest(args):
     def order(name):
         row = rows[name]
         view = VIEWS.index(row["view"]) if row["view"] in VIEWS else len(VIEWS)
-        corner = CORNERS.index(row["corner"]) if row["corner"] in CORNERS else len(CORNERS)
+        corner = tuple(CORNERS.index(word) if word in CORNERS else len(CORNERS)
+                       for word in row["corner"].split())
         return (LEVELS.index(row["level"]) if row["level"] in LEVELS else len(LEVELS),
                 view, corner, name)
 
@@ -197,22 +198,26 @@ def standalone(args):
 
     banner = [f"# Written by make views (flow/views/read_sdc.tcl) from {args.mode_file}",
               f"# on sign-off's database of the routed layout {args.layout}",
-              f"# with sign-off's parasitics {args.spef}.",
+              f"# with the {args.corner} libraries and sign-off's parasitics {args.spef}.",
               "# Each port budget names the register clock pin near its clock's mean",
-              "# arrival that the mode file found there. The file sources nothing."]
+              f"# arrival that the mode file found there at {args.corner}. The file sources",
+              "# nothing and holds for this corner only."]
     args.out.write_text("\n".join(banner) + "\n" + body)
     for clock, names in sorted(pins.items()):
         print(f"{clock}: reference pin {' '.join(sorted(names))}")
     print(f"wrote {args.out}")
 
 
-def read_slacks(path):
+def read_slacks(path, corner):
     clocks = {}
     ports = {}
+    timed = None
     complete = False
     for line in path.read_text().splitlines():
         words = line.split()
-        if words[:1] == ["clock"] and len(words) == 4:
+        if words[:1] == ["corner"] and len(words) == 2:
+            timed = words[1]
+        elif words[:1] == ["clock"] and len(words) == 4:
             clocks[(words[2], words[1])] = float(words[3])
         elif words[:1] == ["port"] and len(words) == 4:
             ports[words[1]] = [None if word == "none" else float(word) for word in words[2:]]
@@ -222,6 +227,8 @@ def read_slacks(path):
         raise Fault(f"{path} is incomplete: its session did not finish")
     if not clocks:
         raise Fault(f"{path} holds no clock's slack")
+    if timed != corner:
+        raise Fault(f"{path} was timed at {timed}, not {corner}")
     return clocks, ports
 
 
@@ -229,31 +236,32 @@ def sdc_check(args):
     faults = []
     rows = []
     notes = []
-    for mode, sdc_file, mode_figures, alone_figures in args.check:
+    for mode, corner, sdc_file, mode_figures, alone_figures in args.check:
+        case = f"{mode} {corner}"
         text = Path(sdc_file).read_text()
         for line in outside_lines(text):
-            faults.append(f"{mode}: {sdc_file} {line}")
+            faults.append(f"{case}: {sdc_file} {line}")
         pins, plain = reference_pins(text)
         if plain:
-            faults.append(f"{mode}: {plain} port delays without a reference pin")
+            faults.append(f"{case}: {plain} port delays without a reference pin")
 
-        mode_clocks, mode_ports = read_slacks(Path(mode_figures))
-        alone_clocks, alone_ports = read_slacks(Path(alone_figures))
+        mode_clocks, mode_ports = read_slacks(Path(mode_figures), corner)
+        alone_clocks, alone_ports = read_slacks(Path(alone_figures), corner)
         checks = sorted(set(mode_clocks) | set(alone_clocks), key=lambda key: (key[0], key[1] != "setup"))
         for key in checks:
             clock, check = key
             if key not in mode_clocks or key not in alone_clocks:
-                faults.append(f"{mode}: {check} of {clock} is timed in one session only")
+                faults.append(f"{case}: {check} of {clock} is timed in one session only")
                 continue
             difference = alone_clocks[key] - mode_clocks[key]
             if abs(difference) > args.limit:
-                faults.append(f"{mode}: {clock} {check} slack {alone_clocks[key]:.3f} ps "
+                faults.append(f"{case}: {clock} {check} slack {alone_clocks[key]:.3f} ps "
                               f"against {mode_clocks[key]:.3f} ps")
-            rows.append((mode, clock, check, mode_clocks[key], alone_clocks[key], difference,
-                         " ".join(sorted(pins.get(clock, []))) or "-"))
+            rows.append((mode, corner, clock, check, mode_clocks[key], alone_clocks[key],
+                         difference, " ".join(sorted(pins.get(clock, []))) or "-"))
 
         if set(mode_ports) != set(alone_ports):
-            faults.append(f"{mode}: the sessions time different ports")
+            faults.append(f"{case}: the sessions time different ports")
         differing = []
         for port in sorted(set(mode_ports) & set(alone_ports)):
             for check, before, after in zip(("setup", "hold"), mode_ports[port], alone_ports[port]):
@@ -261,17 +269,17 @@ def sdc_check(args):
                         (before is not None and abs(after - before) > args.limit):
                     differing.append(f"{port} {check}")
         if differing:
-            faults.append(f"{mode}: {len(differing)} port slacks differ, such as "
+            faults.append(f"{case}: {len(differing)} port slacks differ, such as "
                           f"{', '.join(differing[:4])}")
-        notes.append(f"{mode}: {len(mode_ports)} ports, {len(differing)} differ in setup or "
+        notes.append(f"{case}: {len(mode_ports)} ports, {len(differing)} differ in setup or "
                      f"hold slack; {len(outside_lines(text))} source, proc or helper lines")
 
-    table = [f"{args.level}: hand-off SDC read alone against its mode file, "
+    table = [f"{args.level}: hand-off SDC read alone against its mode file at each corner, "
              f"limit {args.limit} ps", "",
-             f"{'mode':<7}{'clock':<10}{'check':<7}{'mode file':>11}{'alone':>11}"
+             f"{'mode':<7}{'corner':<8}{'clock':<10}{'check':<7}{'mode file':>11}{'alone':>11}"
              f"{'difference':>12}  reference pin"]
-    for mode, clock, check, before, after, difference, pin in rows:
-        table.append(f"{mode:<7}{clock:<10}{check:<7}{before:>11.3f}{after:>11.3f}"
+    for mode, corner, clock, check, before, after, difference, pin in rows:
+        table.append(f"{mode:<7}{corner:<8}{clock:<10}{check:<7}{before:>11.3f}{after:>11.3f}"
                      f"{difference:>12.3f}  {pin}")
     table += [""] + notes + [""] + (["FAIL " + fault for fault in faults] or ["PASS"])
     args.table.write_text("\n".join(table) + "\n")
@@ -571,6 +579,7 @@ def main():
     command = commands.add_parser("standalone", help="give a written mode SDC its banner")
     command.add_argument("--written", type=Path, required=True)
     command.add_argument("--mode-file", type=Path, required=True)
+    command.add_argument("--corner", required=True)
     command.add_argument("--layout", required=True)
     command.add_argument("--spef", required=True)
     command.add_argument("--out", type=Path, required=True)
@@ -580,8 +589,8 @@ def main():
     command.add_argument("--level", required=True)
     command.add_argument("--limit", type=float, required=True)
     command.add_argument("--table", type=Path, required=True)
-    command.add_argument("--check", nargs=4, action="append", required=True,
-                         metavar=("MODE", "SDC", "MODE_SLACKS", "ALONE_SLACKS"))
+    command.add_argument("--check", nargs=5, action="append", required=True,
+                         metavar=("MODE", "CORNER", "SDC", "MODE_SLACKS", "ALONE_SLACKS"))
     command.set_defaults(action=sdc_check)
 
     command = commands.add_parser("spef", help="copy sign-off's extraction of each corner")

@@ -48,6 +48,7 @@ if {$::env(VIEWS_KIND) eq "mode"} {
 # reaches is written as none.
 set out [open $::env(VIEWS_SLACK) w]
 puts $out "kind $::env(VIEWS_KIND)"
+puts $out "corner $::env(VIEWS_CORNER)"
 puts $out "sdc $::env(VIEWS_SDC)"
 
 foreach {side check} {max setup min hold} {

@@ -56,7 +56,15 @@ proc timing_cost {} {
 
 set axil_offset 20.0
 set goal [expr {[mean_arrival [register_pins clk] clk] + $axil_offset}]
-set axil_pins [register_pins axil_clk]
+# Only the registers below the line move with it: the clock gates on
+# axil_clk hang beside it, on the gate net.
+set axil_pins {}
+foreach pin [register_pins axil_clk] {
+  set iterm [[$block findInst [get_full_name [$pin instance]]] findITerm CLK]
+  if {[branch_root [$iterm getNet]] eq "htree_axil"} {
+    lappend axil_pins $pin
+  }
+}
 set axil_mean [mean_arrival $axil_pins axil_clk]
 set sample [lrange $axil_pins 0 63]
 set sample_offset [expr {[mean_arrival $sample axil_clk] - $axil_mean}]

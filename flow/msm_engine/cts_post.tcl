@@ -63,8 +63,8 @@ set line_cell BUFx2_ASAP7_75t_L
 set head_cell BUFx8_ASAP7_75t_L
 set sample_size 64
 #
-# A clock gate on axil_clk hangs below the axil_clk root, so its line
-# goes in after the root's own.
+# A clock gate on axil_clk hangs on the axil_clk gate net beside the
+# root and is lined to the same goal as the root's own registers.
 set clk_roots {}
 set axil_roots {}
 foreach root [lsort [dict keys $branches]] {
@@ -74,7 +74,7 @@ foreach root [lsort [dict keys $branches]] {
   set gate [$block findInst $root]
   if {$root eq "htree_axil"} {
     set axil_roots [linsert $axil_roots 0 $root]
-  } elseif {$gate ne "NULL" && [branch_root [[$gate findITerm CLK] getNet]] eq "htree_axil"} {
+  } elseif {$gate ne "NULL" && [branch_root [[$gate findITerm CLK] getNet]] eq "htree_axil_gate"} {
     lappend axil_roots $root
   } else {
     lappend clk_roots $root

@@ -316,8 +316,19 @@ htree_buffer htree_axil_pin_buf $trunk_cell $axil_clk_x 1.5 $axil_net $axil_trun
 set axil_root [clock_net htree_axil]
 htree_buffer htree_axil_root_buf $top_cell $axil_clk_x [expr {$spine_y - 1.0}] \
   $axil_trunk $axil_root
+
+# Its clock gates hang on a buffer of their own beside the root, as the
+# clk gates do at each leaf, so that the ungated registers' line does
+# not delay the gated branches as well.
+set axil_gate_net [clock_net htree_axil_gate]
+htree_buffer htree_axil_gate_buf $top_cell $axil_clk_x [expr {$spine_y - 2.0}] \
+  $axil_trunk $axil_gate_net
 foreach iterm $axil_sinks {
-  $iterm connect $axil_root
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect $axil_gate_net
+  } else {
+    $iterm connect $axil_root
+  }
 }
 
 # =====================================================================
@@ -352,7 +363,7 @@ if {[info exists ::env(HTREE_LAYERS_TCL)]} {
 # top's column nets, the clock gates' column nets, the axil_clk root
 # and every clock gate's output.
 set build_nets [concat [lmap net $top_nets {$net getName}] \
-                       [lmap net $gate_nets {$net getName}] htree_axil]
+                       [lmap net $gate_nets {$net getName}] htree_axil htree_axil_gate]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]

@@ -45,11 +45,21 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Power
 # =====================================================================
 # The top's power and drop count each slice at its own sign-off power
-# (97.8 mW at the workload, run 011), which its Liberty view does not
-# carry. Without it the top's drop left the slices' current out and read
-# 0.663%; with it, 1.331% (run 012).
+# at the workload, which its Liberty view does not carry: 55.0 mW since
+# the SRAM clocks are gated (run 015), 97.8 mW before (run 011). Without
+# it the top's drop left the slices' current out and read 0.663%; with
+# 97.8 mW, 1.331% (run 012).
 [power]
-macro_mw.msm_slice = 97.8
+macro_mw.msm_slice = 55.0
+
+# Power at the workload, TT, slices included. The energy is recorded
+# with no bound.
+[[goal]]
+figure = "power_mw"
+max    = 560
+
+[[goal]]
+figure = "workload_energy_nj"
 
 # =====================================================================
 # Layout

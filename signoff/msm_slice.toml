@@ -56,6 +56,18 @@ output_ns = [0.0, 1.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
 
+# =====================================================================
+# Power
+# =====================================================================
+# Power at the workload, TT, with the limits' 2.5 mW for each SRAM
+# included. The energy is recorded with no bound.
+[[goal]]
+figure = "power_mw"
+max    = 67
+
+[[goal]]
+figure = "workload_energy_nj"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -160,13 +160,21 @@ or along the spine. The output FIFO returns a credit when a word leaves
 it, so the skid register costs no throughput, and the input register
 adds one cycle to a load. A START first holds s_axis_tready low for one
 cycle, so that a beat taken at that edge is seen before the START is
-accepted. The units are listed below.
+accepted.
+
+A register group that loads only in some cycles is clocked through a
+clock gate whose enable is the group's load condition. Each SRAM has a
+gate of its own, enabled by its bank's ce register, because its clock
+pin draws the same power whether ce is set or not. ce stays on the
+SRAM, so the content never depends on the gate. Every gate's test
+enable is scan_en. Section 8.1 lists the gates and how often each
+opens at the workload. The units are listed below.
 
 =====  =====================  =========================================================
 Level  Unit                   Function
 =====  =====================  =========================================================
 slice  pass controller        address generation and sequencing of x, y, turn and z
-slice  banks                  CHG, WK1, WK2 and POT, three SRAMs each
+slice  banks                  CHG, WK1, WK2 and POT, three SRAMs each, each SRAM gated
 slice  staging                ring registers with a three-word shadow, 11-word y window
 slice  FIR lanes (LANES)      pre-adders, six 25 x 12 multipliers, adder tree, rounding
 slice  weight and accumulate  weight multiply, POT read-modify-write
@@ -350,11 +358,14 @@ axil_clk registers              within 30 ps of the top's clk registers
 --------------------
 
 The slice's tree starts at its clk pin in the middle of the port edge.
-The tree builder balances the flops with a skew bound of 35 ps and
-gives the SRAMs a macro tree of their own, which clocks them early.
-Each SRAM then gets a line of buffers in front of its clock pin, one
-buffer at a time, until its arrival lies within half a stage of the
-flops' mean. Its hold then costs no more than a flop's.
+The tree builder balances the flops and the clock gates with a skew
+bound of 35 ps. The placer puts eleven of the twelve SRAM clock gates
+at the pin edge of their SRAMs, level with the clock pin at the SRAM's
+upper end. The twelfth, in WK1, stands at the column's other edge,
+20 um from its pin. The tree builder reaches each gate early, as it
+does every gate, since the gate and its output net add delay. Each SRAM then gets a line of buffers between its gate and its
+clock pin, one buffer at a time, until its arrival lies within half a
+stage of the flops' mean. Its hold then costs no more than a flop's.
 
 6.2 H-tree and the top's registers
 ----------------------------------
@@ -413,7 +424,10 @@ arrival of a sample of its registers lies within half a stage of that
 target.
 
 The axil_clk registers get a line in the same way, set 20 ps after
-the top's clk registers' mean at the slow corner. The delay of that
+the top's clk registers' mean at the slow corner. The axil_clk clock
+gates hang on a second buffer beside the axil_clk root, so that this
+line does not delay them as well, and get lines of their own to the
+same goal. The delay of that
 line is in its cells, and that of the clk branches mostly in wire, so
 the line gains more at the fast corner. Balanced at the slow corner,
 the register file was clocked 88 ps before the level store at the fast

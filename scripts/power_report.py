@@ -21,6 +21,8 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 SEQUENTIAL = re.compile(r"^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)")
 CLOCK_GATE = re.compile(r"^ICGx")
 MACRO_CLOCK_PINS = ("clk", "CLK", "clock")
+ROLES = ("H-tree", "clock tree builder", "balancing lines", "clock gates", "hold buffers",
+         "other buffers and inverters")
 TOP_LEVEL = {"clock": "clock network", "sequential": "sequential", "combinational": "combinational"}
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
@@ -436,6 +438,43 @@ def build(run, level):
     out.append(" ".join([f"Leakage is {sums[3]:.3f} mW of the total, inside the groups above."]
                         + [f"Each {cell} carries {macro_allowance:.3f} mW of allowance."
                            for cell in macro_cells if macro_allowance]))
+
+    # Buffers and inverters by role
+    # The role is read from the names that the flow gives: htree_* for the
+    # hand-built H-tree, *_line_* and sram_clkbuf_* for the balancing lines
+    # in front of branches and SRAMs, hold* for hold repair.
+    roles = {role: [0, 0.0] for role in ROLES}
+    for name, (cell, internal, switching, leakage, power) in rows.items():
+        if group_of[name] == "macro":
+            continue
+        pins = netlist.pins.get(name, {})
+        if group_of[name] == "clock" and CLOCK_GATE.match(cell):
+            role = "clock gates"
+        elif not is_buffer(pins):
+            continue
+        elif group_of[name] == "clock":
+            if "_line_" in name or name.startswith("sram_clkbuf_"):
+                role = "balancing lines"
+            elif name.startswith("htree_"):
+                role = "H-tree"
+            else:
+                role = "clock tree builder"
+        elif name.startswith("hold"):
+            role = "hold buffers"
+        else:
+            role = "other buffers and inverters"
+        roles[role][0] += 1
+        roles[role][1] += power
+    out += ["", heading("Buffers, inverters and clock gates by role", "-"), ""]
+    out.append("Roles are read from the names that the flow gives its cells: htree_* "
+               "for the hand-built H-tree, *_line_* and sram_clkbuf_* for the lines "
+               "that balance a branch or an SRAM, hold* for hold repair. The other "
+               "buffers and inverters of the clock network are the tree builder's.")
+    out.append("")
+    body = [(role, count, megawatt(power)) for role, (count, power) in roles.items()]
+    body.append(("total", sum(count for count, _ in roles.values()),
+                 megawatt(sum(power for _, power in roles.values()))))
+    out.append(table(("role", "instances", "total mW"), body))
 
     # Units
     units = defaultdict(lambda: [0, 0.0, 0.0])

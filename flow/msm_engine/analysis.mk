@@ -1,19 +1,21 @@
 # ---------------------------------------------------------------------
-# analysis.mk: routed top against sign-off, hold buffers by path
+# analysis.mk: routed top against sign-off, hold buffers, clock arrivals
 # ---------------------------------------------------------------------
-# Included by the Makefile after engine.mk. Both read the routed top of
-# make engine-final. The correlation also reads the parasitics of a
-# sign-off run of that layout (a run with --only slack will do).
+# Included by the Makefile after engine.mk. The first two read the
+# routed top of make engine-final. The correlation also reads the
+# parasitics of a sign-off run of that layout (a run with --only slack
+# will do), and the clock arrivals read a sign-off run alone.
 
 ANALYSIS_DIR     ?= $(BUILD)/analysis
 ANALYSIS_SIGNOFF ?= $(SIGNOFF_OUT)/msm_engine
 ANALYSIS_DB      := $(ENGINE_RESULTS)/6_final.odb
 ANALYSIS_SLOW    := $(SLOW_LIBS) $(SLICE_ABSTRACT)/msm_slice_slow.lib
+ANALYSIS_TYPICAL := $(TYPICAL_LIBS) $(SLICE_ABSTRACT)/msm_slice_typical.lib
 ANALYSIS_FAST    := $(FAST_LIBS) $(SLICE_ABSTRACT)/msm_slice_fast.lib
 RC_COUNT         ?= 20
 RC_BOUND         ?= 1
 
-.PHONY: engine-rc-correlation engine-hold-classes
+.PHONY: engine-rc-correlation engine-hold-classes engine-clock-arrivals
 
 # =====================================================================
 # Flow extraction against sign-off's
@@ -70,3 +72,33 @@ engine-hold-classes:
 	$(call hold_session,SS,$(ANALYSIS_SLOW))
 	$(PYTHON) scripts/hold_classes.py $(ANALYSIS_DIR)/hold/FF/hold_buffers.tsv \
 	  $(ANALYSIS_DIR)/hold/SS/hold_buffers.tsv
+
+# =====================================================================
+# Clock arrivals by register group
+# =====================================================================
+# One session a corner on the sign-off run's layout and parasitics, with
+# the slice timed by its Liberty view of the same corner. Sign-off
+# writes its database in a schema that the router can't read, so the
+# session reads the DEF exported beside it.
+ARRIVAL_DIR     ?= $(ANALYSIS_DIR)/clock
+ARRIVAL_LIBS_SS := $(ANALYSIS_SLOW)
+ARRIVAL_LIBS_TT := $(ANALYSIS_TYPICAL)
+ARRIVAL_LIBS_FF := $(ANALYSIS_FAST)
+
+# $(call arrival_session,CORNER)
+arrival_session = \
+  ARRIVAL_OUT=$(ARRIVAL_DIR)/$(1) ARRIVAL_CORNER=$(1) ARRIVAL_LIBS='$(ARRIVAL_LIBS_$(1))' \
+  ARRIVAL_LEFS='$(ENGINE_LEFS)' ARRIVAL_DEF=$(ANALYSIS_SIGNOFF)/layout/final.def \
+  ARRIVAL_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/$(1).spef \
+  ARRIVAL_SDC=$(CURDIR)/constraints/msm_engine_func.sdc \
+  $(PNR_RUN) $(ENGINE_SCRIPTS)/clock_tables.tcl > $(ARRIVAL_DIR)/$(1).log 2>&1 || \
+  { tail -n 3 $(ARRIVAL_DIR)/$(1).log; echo "engine-clock-arrivals: $(1) failed, see $(ARRIVAL_DIR)/$(1).log"; exit 1; }
+
+engine-clock-arrivals:
+	mkdir -p $(ARRIVAL_DIR)
+	rm -f $(ARRIVAL_DIR)/arrivals.txt
+	$(call arrival_session,SS)
+	$(call arrival_session,TT)
+	$(call arrival_session,FF)
+	$(PYTHON) scripts/clock_tables.py $(ARRIVAL_DIR)/SS $(ARRIVAL_DIR)/TT $(ARRIVAL_DIR)/FF \
+	  --out $(ARRIVAL_DIR)/arrivals.txt

@@ -287,3 +287,51 @@ The findings and their fixes are listed in the following table.
        (``make engine-hold-classes``); sign-off slack
      - pass: 3,610 hold buffers (3.44%), sign-off hold +4.0 ps at FF
        (run 014)
+   * - 30
+     - Each SRAM's clock pin drew 4.03 mW in every cycle whether the bank
+       was accessed or not, so a slice drew 97.8 mW at the workload
+       against a goal of 67 mW, and the engine 805.6 mW against 560 mW.
+     - high
+     - Each SRAM is clocked through a clock gate of its own, enabled by
+       its bank's ce register, and ce stays on the SRAM; idle register
+       groups are gated by their load conditions.
+     - sign-off power at both levels (goals); gate opening shares
+       (``make power-report``)
+     - pass: slice 54.975 mW, engine 454.2 mW (run 015)
+   * - 31
+     - With a gate in front of each SRAM and more gated branches, input
+       paths into late gated branches lost about 5 ps of hold in
+       routing, and xbar_in[60] missed hold at SS by 0.33 ps with the
+       tree stage's 5 ps margin.
+     - medium
+     - The slice's tree stage keeps 8 ps of hold margin.
+     - sign-off slack of the slice, SS and FF
+     - pass: +3.3 ps (run 015)
+   * - 32
+     - A clock gate on axil_clk hung below the axil_clk root, whose line
+       sets the ungated registers 20 ps after the clk registers, so the
+       gated configuration registers came about 100 ps late.
+     - medium
+     - The axil_clk gates hang on a net of their own beside the root
+       and get lines of their own.
+     - flat timing: axil_clk registers within 30 ps of the top's clk
+       registers
+     - pass: -6.9 ps (run 015)
+   * - 33
+     - A balancing line in front of a clock gate toggles in every cycle,
+       1.84 mW of the top's clock network after the new gates.
+     - low
+     - Lines behind the gates saved 1.24 mW, but the port budgets'
+       reference register then differed between the flow and sign-off
+       and rst_n into u_stream_in.port_ready missed setup by 9.4 ps, so
+       the lines stay in front.
+     - sign-off power and slack of the top
+     - open: not taken (run 015)
+   * - 34
+     - The ports' potential word gate is enabled by the slice's
+       pot_valid output, a new boundary path that ends at a clock
+       gate's enable.
+     - low
+     - The path is timed as any boundary path, with the gate's setup.
+     - flat timing across the slice boundaries at SS and FF
+     - pass: boundary setup 12.2 ps, hold 15.4 ps (run 015)

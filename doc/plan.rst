@@ -441,7 +441,12 @@ line about as long. On the routed top, before the timing repair, the
 stages of the axil_clk line are moved from LVT to RVT, which keeps
 their footprint and wiring, one at a time while that brings the
 axil_clk registers' mean arrival nearer to its goal and the total
-negative slack at neither corner grows by more than 1 ps.
+negative slack at neither corner grows by more than 1 ps. The trim
+reads and moves only the registers below the root's line, so the
+gated axil_clk branches keep the lines set on estimated wires. On the
+layout of run 015 they brought the mean of all axil_clk registers
+10.4 ps before that of the top's clk registers at SS and 29.9 ps before
+at FF, inside the 30 ps of the budget at SS.
 
 The hold repair of the tree stage works on those estimated lines, so
 it pads many paths that meet hold once the lines are trimmed. After

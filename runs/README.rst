@@ -161,3 +161,15 @@ of each run is the file of the same number in this folder.
      - 78 at global route, 0 after detailed route
      - 0 router
      - top 7,838 um2 of cells (hold buffers 3.44%)
+   * - 015
+     - 87609a3 to 66fa7d0, d1d3940
+     - both, flat
+     - SRAM clocks and idle register groups gated, slice hold margin
+       8 ps, axil_clk gate net; quick sign-off (slack, electrical,
+       clocks, power), flat timing, record
+     - slice +14.2, top +7.1 (flat +1.2)
+     - 0.0
+     - slice +3.3, top +2.6 (flat +5.8)
+     - 4 at global route, 0 after detailed route
+     - 0 router
+     - slice 6,391 um2, top 7,826 um2 of cells; 54.975 and 454.2 mW

@@ -297,7 +297,8 @@ The findings and their fixes are listed in the following table.
        groups are gated by their load conditions.
      - sign-off power at both levels (goals); gate opening shares
        (``make power-report``)
-     - pass: slice 54.975 mW, engine 454.2 mW (run 015)
+     - pass: slice 54.975 mW, engine 454.2 mW, both goals met in the
+       release run (run 016)
    * - 31
      - With a gate in front of each SRAM and more gated branches, input
        paths into late gated branches lost about 5 ps of hold in
@@ -335,3 +336,14 @@ The findings and their fixes are listed in the following table.
      - The path is timed as any boundary path, with the gate's setup.
      - flat timing across the slice boundaries at SS and FF
      - pass: boundary setup 12.2 ps, hold 15.4 ps (run 015)
+   * - 35
+     - Signal M4 wires leave the WK1 SRAMs' pins 36 nm from the M4 pad of
+       a supply via that the slice's macro grid puts at the pin edge; the
+       router keeps the LEF's 36 nm and the kit's deck asks 40 nm, so the
+       top's DRC found 32 markers of M4.S.2 inside the slices.
+     - high
+     - To try: the macro grid's M5 strap set off the SRAM pin edge, so
+       that no supply via lies within reach of a pin's wire end.
+     - sign-off drc of both levels; a count of such wire ends in the
+       routed slice DEF (27 a slice, none in release 1.1's slice)
+     - open: in signoff/pending (run 016)

@@ -2,7 +2,7 @@
 MSM grid convolution engine: integration notes
 =================================================================
 
-``msm_engine`` is placed in the chip as a hard block of 680.238 x
+``msm_engine`` is placed in the chip as a hard block of 680.832 x
 356.940 um in ASAP7. It sits between the anterpolation engine, which
 sends the charge grid on s_axis, and the interpolation engine, which
 takes the potential grid from m_axis. Both streams are 192 bits wide,
@@ -15,163 +15,180 @@ specification. This document gives what the chip needs around the
 block: pins, clock insertion, port budgets, resets, scan, power,
 layers and views.
 
-The measured figures come from the layout of commit a951e79, which is
-run 014's layout. It is listed below with the two earlier layouts that
-some figures still come from, and the text names the run or commit
-wherever a figure does not come from commit a951e79.
+The measured figures come from the layouts of release 1.2, which
+commit 66fa7d0 built in run 015. The flow is deterministic, and the
+release run of commit d1d3940 (run 016) judged the same layouts.
+They are listed below with the earlier layouts that some figures still
+come from, and the text names the run or commit wherever a figure does
+not come from commit 66fa7d0.
 
 =============  ==================================================================
 Layout         Origin
 =============  ==================================================================
-a951e79        commit a951e79, run 014's layout: the top of run 013 with a new
-               routed ECO, which holds the AXI4-Lite inputs 15 ps before the
-               top's clk mean and takes out the hold buffers that the routed
-               clocks do not need, with the slice of run 011
+66fa7d0        commit 66fa7d0, run 015's layouts of both levels (release 1.2),
+               with the SRAM clocks and the idle register groups gated
+a951e79        commit a951e79, run 014's layout (release 1.1): the top of run 013
+               with a new routed ECO, with the slice of run 011
 6b3bb32        commit 6b3bb32, run 013's layout: the top placed and routed again
-               after the m_axis_tlast port register was given a reset (commit
-               1de0eea), with the slice of run 011
+               after the m_axis_tlast port register was given a reset, with the
+               slice of run 011
 run 011        commit 1581d8e, both levels through the sign-off command
 =============  ==================================================================
 
-The slice of commit a951e79 has the same layout as that of run 011, so
-the slice's sign-off figures of run 011 hold for it. The top of commit
-a951e79 was placed, its clock tree built and its nets globally routed
-exactly as in run 013, and only the routed ECO differs. It leaves 3,610
-hold buffers in place of 7,941, which is 3.44% of the top's cell area
-in place of 6.81%.
-
-The release run of commit a951e79 gave SIGNOFF PASS at both levels,
-with 28 checks passed on the slice and 29 on the top. The project's own
-checks then passed on the same layouts: flat timing in every mode, the
-cell shares, the scan shift and the four-state run. The layout of
-commit a951e79 has therefore passed sign-off.
+Both levels of commit 66fa7d0 were synthesized, placed and routed
+anew. The sign-off command's size, structure, placement, routing,
+power, slack, clocks, electrical, constrained and exceptions checks
+passed on them at both levels in run 015, and flat timing passed in
+every mode. The release run of commit d1d3940 (run 016) gave SIGNOFF
+PASS on the slice with 28 checks. The top passed 28 checks and failed
+drc on 32 markers of rule M4.S.2 inside the slices, which stand in
+signoff/pending (run 016, section 2), so release 1.2 is not signed off.
+The cell shares, the scan shift through every chain, flat timing and
+the four-state run passed in the same run.
 
 1 Outline and pins
 ==================
 
-The outline is a rectangle of 680.238 x 356.940 um (242,804 um2, under
-the 245,000 um2 limit). Slices 0 to 3 form the bottom row and slices 4
-to 7 the top row, and the spine between them runs the full width from
-y = 153.384 um to 203.424 um. The signal pins by interface are listed
-below, as read from the PINS section of the routed DEF of commit
-a951e79. Positions are measured along the edge from the south-west
-corner.
+The outline is a rectangle of 680.832 x 356.940 um (243,016 um2, under
+the 245,000 um2 limit), as given by the DIEAREA of the routed DEF.
+Slices 0 to 3 form the bottom row and slices 4 to 7 the top row, and
+the spine between them runs the full width from y = 153.384 um to
+203.424 um. The signal pins by interface are listed below, as read
+from the PINS section of the routed DEF of commit 66fa7d0. Positions
+are measured along the edge from the south-west corner.
 
 ======================  ==========================  =====  ===============  =====  ==========================
 Interface               Ports                       Edge   Layers (pins)    Pins   Position (um)
 ======================  ==========================  =====  ===============  =====  ==========================
-charge stream           s_axis_*                    west   M4 115, M6 80    195    y 172.908 to 192.588
-potential stream        m_axis_*                    west   M4 118, M6 77    195    y 157.456 to 184.428
-AXI4-Lite and irq       s_axil_*, irq               north  M5 59, M7 48     107    x 335.628 to 344.592
-clocks                  clk                         south  M7               1      x 340.112
-\                       axil_clk                    south  M7               1      x 341.136
-resets                  rst_n                       west   M4               1      y 184.332
-\                       axil_rst_n                  north  M5               1      x 342.636
-scan                    scan_en, scan_in, scan_out  east   M4 40, M6 33     73     y 153.900 to 202.896
+charge stream           s_axis_*                    west   M4 114, M6 81    195    y 174.156 to 195.856
+potential stream        m_axis_*                    west   M4 124, M6 71    195    y 157.548 to 192.492
+AXI4-Lite and irq       s_axil_*, irq               north  M5 58, M7 49     107    x 335.916 to 344.848
+clocks                  clk                         south  M7               1      x 340.432
+\                       axil_clk                    south  M7               1      x 341.456
+resets                  rst_n                       west   M4               1      y 192.396
+\                       axil_rst_n                  north  M5               1      x 343.404
+scan                    scan_en, scan_in, scan_out  east   M4 44, M6 29     73     y 153.900 to 202.896
 ======================  ==========================  =====  ===============  =====  ==========================
 
 With the two supply pins the block has 576 pins. The two streams share
-the west edge of the spine from y = 157.5 to 192.6 um and interleave
-between 172.9 and 184.4 um, with rst_n among them. The AXI4-Lite pins
+the west edge of the spine from y = 157.5 to 195.9 um and interleave
+between 174.2 and 192.5 um, with rst_n among them. The AXI4-Lite pins
 stand above the middle channel of the top row, and the clock pins at
 the centre of the south edge, midway between two M7 straps.
 
+Against release 1.1 (commit a951e79) the outline is 0.594 um wider
+(680.238 um, 242,804 um2) and the clock pins stand 0.320 um further
+east (clk at x = 340.112 um), at the new centre of the south edge. The
+spine, the supply pins (section 6) and the edge and pin count of every
+interface are unchanged. The other signal pins moved along their
+edges, and their layer counts changed. rst_n, for example, stood at
+y = 184.332 um and the streams reached y = 192.6 um.
+
 The clock pins are placed at fixed points. The other signal pins are
 placed by the pin placer inside their edge regions in each build, so
-their positions and layers move between layouts. On the layout of run
-011, for example, rst_n stood at y = 172.908 um and axil_rst_n on M7 at
-x = 339.984 um. The edges and counts were the same. The top of commit
-a951e79 keeps the placement of commit 6b3bb32, and the PINS sections of
-the two routed DEFs are identical. The chip must take the pin positions
-from the abstract LEF of the layout that it integrates.
+their positions and layers move between layouts. The chip must take
+the pin positions from the abstract LEF of the layout that it
+integrates.
 
 2 Clock insertion
 =================
 
 The neighbours balance their stream and register-port flops to the
 clock arrival at the engine's port registers. The arrivals below were
-measured on the top of commit 6b3bb32. The top of commit a951e79 was
-placed and its tree built as in that layout, and its arrivals were not
-measured again. They are propagated late arrivals of the rising edge
-without derates, with sign-off's extraction of commit 6b3bb32 and the
-slices timed by their Liberty views. Each corner ran in a separate
-session of the router's timer, with the constraints' driving cell
-(BUFx4_ASAP7_75t_L) on clk and axil_clk. The corners are SS (0.63 V,
-100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each cell at min /
-mean / max in ps.
+measured on the top of commit 66fa7d0 (run 015) with sign-off's
+extraction of that layout and the slices timed by their Liberty views.
+They are propagated late arrivals of the rising edge without derates.
+Each corner ran in a separate session of the router's timer, with the
+constraints' driving cell (BUFx4_ASAP7_75t_L) on clk and axil_clk. The
+corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
+each cell at min / mean / max in ps. Both tables of this section are
+generated by ``make engine-clock-arrivals`` from a sign-off run of the
+top.
 
-=========================================  ======  =====================  =====================  =====================
-Registers                                  Count   SS                     TT                     FF
-=========================================  ======  =====================  =====================  =====================
-u_stream_in.port_*                         195     528.6 / 530.0 / 531.6  394.0 / 395.4 / 396.8  317.8 / 319.2 / 320.6
-u_stream_out.port_*, skid_*, unload_done   389     528.6 / 543.2 / 568.4  393.8 / 409.6 / 432.0  317.6 / 333.6 / 354.4
-stream registers that the ports reach      391     528.6 / 530.4 / 532.1  393.8 / 395.8 / 397.4  317.6 / 319.6 / 321.3
-u_regs.* (all axil_clk registers)          1,029   565.0 / 570.7 / 576.0  405.6 / 411.1 / 416.8  311.4 / 318.1 / 323.8
-u_regs registers that the ports reach      77      565.0 / 567.9 / 573.2  406.0 / 408.5 / 413.5  312.0 / 315.5 / 320.3
-all clk registers of the top               11,883  515.2 / 548.4 / 579.5  384.0 / 415.4 / 441.0  309.6 / 339.2 / 361.6
-slice clk pins (taps)                      8       232.0 / 237.8 / 243.3  192.2 / 197.2 / 202.0  169.3 / 173.8 / 178.2
-=========================================  ======  =====================  =====================  =====================
+========================================  ======  =====================  =====================  =====================
+Registers                                 Count   SS                     TT                     FF
+========================================  ======  =====================  =====================  =====================
+u_stream_in.port_*                        195     544.1 / 546.7 / 554.5  410.3 / 413.1 / 420.9  332.8 / 335.9 / 343.3
+u_stream_out.port_*, skid_*, unload_done  389     544.2 / 550.0 / 568.8  409.0 / 414.4 / 428.5  330.5 / 336.0 / 347.6
+stream registers that the ports reach     391     544.1 / 546.7 / 554.5  410.3 / 413.2 / 420.9  332.8 / 336.0 / 343.3
+u_regs.* (all axil_clk registers)         1,029   525.0 / 538.1 / 576.1  381.4 / 391.3 / 420.3  297.0 / 305.3 / 328.3
+u_regs registers that the ports reach     78      569.7 / 571.9 / 576.1  412.9 / 416.3 / 420.3  320.8 / 324.6 / 328.3
+all clk registers of the top              11,883  529.9 / 548.5 / 569.7  401.4 / 413.1 / 428.9  324.2 / 335.2 / 348.9
+slice clk pins (taps)                     8       223.1 / 229.7 / 237.1  183.4 / 189.3 / 195.8  160.6 / 166.0 / 172.0
+========================================  ======  =====================  =====================  =====================
 
 The rows "that the ports reach" were found by tracing from the ports
-through combinational cells to the first register. The s_axis inputs
-reach 194 registers of u_stream_in and s_axis_tready comes from one
-(port_ready). m_axis_tready reaches 196 registers of u_stream_out and
-the m_axis outputs come from 194 of them. The 193 skid data
-registers, which no port reaches directly, are clocked 17.3 to 39.8 ps
-after the stream port registers at SS.
-No clock gate lies on a port path.
+through combinational cells to the first register, with the resets
+left out because each reaches every register of its domain. The
+s_axis inputs reach 194 registers of u_stream_in and s_axis_tready
+comes from one (port_ready). m_axis_tready reaches 196 registers of
+u_stream_out and the m_axis outputs come from 194 of them. The
+AXI4-Lite inputs reach 75 registers of u_regs and its outputs and irq
+come from 42, which makes 78 registers in all. The 193 skid data and
+tlast registers, which no port reaches directly, are clocked between
+2.4 ps before and 22.0 ps after the mean of the stream registers on
+the ports at SS. None of the registers that the ports reach is clocked
+through a clock gate.
 
 The port budgets of section 3 count from a register clock pin near the
 mean arrival of the clock's registers, and sign-off's SDC procedures
 take that mean midway between the early and late arrivals. The timer's
 early analysis reads smaller pin capacitances, so it clocks the same
-sinks 21 to 31 ps earlier at SS even without derates. The figures for
+sinks 21 to 35 ps earlier at SS even without derates. The figures for
 balancing and hold are given below in ps.
 
-=====================================================  ======  ======  ======
-Figure                                                 SS      TT      FF
-=====================================================  ======  ======  ======
-clk, mean of early and late over its 11,883 registers  534.8   405.6   331.5
-axil_clk, mean of early and late over its 1,029        557.9   402.7   312.2
-earliest early arrival, stream port registers          503.5   375.4   303.6
-earliest early arrival, u_regs registers on the ports  541.4   388.9   300.5
-=====================================================  ======  ======  ======
+=====================================================  =====  =====  =====
+Figure                                                 SS     TT     FF
+=====================================================  =====  =====  =====
+clk, mean of early and late over its 11,883 registers  534.3  403.2  327.6
+axil_clk, mean of early and late over its 1,029        525.3  383.2  299.6
+earliest early arrival, stream registers on the ports  518.7  392.0  319.0
+earliest early arrival, u_regs registers on the ports  548.8  399.4  311.4
+=====================================================  =====  =====  =====
 
-The axil_clk registers are clocked 22.4 ps after the top's clk
-registers at SS and 21.1 ps before them at FF (late means), and flat
-timing of commit a951e79 reads 25.3 ps at SS. The axil_clk line is
-built of cells and the clk branches mostly of wire, as the design plan,
-section 6.2, explains. A host that balances its AXI4-Lite flops at one
-corner must allow for that shift at the other.
+The axil_clk registers are clocked 10.4 ps before the top's clk
+registers at SS and 29.9 ps before them at FF (late means). The u_regs
+registers on the ports are the latest of them, 33.8 ps after the mean
+of all 1,029 at SS. Flat timing of the same layout reads the axil_clk
+registers 6.9 ps before the top's clk registers at SS, where it read
+them 25.3 ps after on commit a951e79. The axil_clk line is built of
+cells and the clk branches mostly of wire, as the design plan, section
+6.2, explains. A host that balances its AXI4-Lite flops at one corner
+must allow for that shift at the other.
 
-With an ideal edge at the pins instead of the BUFx4 driver, the late
-arrivals of the first table are 8.2 to 8.4 ps earlier at SS, 5.5 to
-5.8 ps at TT and 4.2 to 4.3 ps at FF.
+On commit 6b3bb32, an ideal edge at the pins instead of the BUFx4
+driver made the late arrivals of the first table 8.2 to 8.4 ps earlier
+at SS, 5.5 to 5.8 ps at TT and 4.2 to 4.3 ps at FF. This difference
+was not measured again on commit 66fa7d0.
 
 The clock budget allows 640 ps from a clock pin to any sink. Across
-the whole engine of commit 6b3bb32, with the slices' registers taken
-from the clock-tree paths of their Liberty views, the rising edge of clk
-arrives between 492.4 ps (earliest early arrival, at a register of
-u_sequencer in the top) and 579.5 ps (latest late arrival) at SS,
-366.9 and 441.0 ps at TT, and 296.5 and 361.6 ps at FF. The latest
-sink of either clock is u_port1.top_pot_data[100] on clk, at 579.5 ps
-at SS, 60.5 ps inside the cap.
+the whole engine of commit 66fa7d0, with the slices' registers taken
+from the clock-tree paths of their Liberty views, the rising edge of
+clk arrives between 491.5 ps (earliest early arrival, in u_slice7) and
+569.7 ps (latest late arrival, in u_stream_out) at SS, 373.9 and
+428.9 ps at TT, and 305.2 and 349.9 ps at FF. The latest sink of either
+clock is u_regs.rdata_q[0] on axil_clk, at 576.1 ps at SS, 63.9 ps
+inside the cap.
 
-Flat timing of commit a951e79 (run 014) reads both levels' netlists
-with sign-off's extraction of each. It places the latest sink at the
-same register, at 576.6 ps, with a skew of 64.4 ps across the engine,
-0.1 ps off the flat figures of commit 6b3bb32. The taps lie between
-237.9 and 249.1 ps at SS (a spread of 11.2 ps), the worst skew within a
-slice is 19.9 ps (u_slice7), and the top's registers are clocked
-11.1 ps after the mean of the slices' registers.
+Flat timing of commit 66fa7d0 reads both levels' netlists with
+sign-off's extraction of each. It places the latest sink at
+u_regs.rdata_q[0] on axil_clk, at 576.1 ps at SS as above, with a skew
+of 58.9 ps across the engine (517.2 to 576.1 ps). The taps lie between
+231.3 and 245.4 ps at SS, a spread of 14.1 ps against the 15 ps
+allowed and 11.2 ps on commit a951e79. The worst skew within a slice
+is 24.2 ps (u_slice5), and the top's clk registers are clocked 8.2 ps
+after the mean of the slices' registers (545.0 against 536.8 ps).
 
-The sign-off command's clocks check, in the release run of commit
-a951e79, counts a clock latency of 558.4 ps, which is the mean arrival
-of the axil_clk registers at SS, and a skew of 61.5 ps. Its mean arrival
-of the clk registers at SS is 535.6 ps. Every port register lies within
-24.2 ps of its clock's mean on clk (u_reset.top_rst_n at SS, against
-33.3 ps allowed in the func mode) and within 6.6 ps on axil_clk (at FF,
-against 66.7 ps).
+The sign-off command's clocks check of the top of commit 66fa7d0
+counts a clock latency of 535.0 ps, which is the mean arrival of the
+clk registers at SS, and a clock skew of 52.4 ps. Its mean arrival of
+the axil_clk registers at SS is 525.9 ps. In the func mode all 398 clk
+port registers lie within 8.7 ps of their clock's mean
+(u_stream_in.port_data[55] at FF, against 33.3 ps allowed), and the
+1,029 on axil_clk within 39.5 ps (u_regs.rdata_q[0] at SS, against
+66.7 ps). In the shift mode the clk port registers lie within
+12.0 ps, against 250 ps. In the release run of commit a951e79 the
+latency was the axil_clk mean of 558.4 ps and the skew 61.5 ps.
 
 3 Port budgets
 ==============
@@ -308,27 +325,63 @@ over the full height, pinned along their whole length and at both ends
 (186 pin shapes), with VDD from x = 13.284 to 672.084 um and VSS from
 x = 7.884 to 666.684 um. Each net also has 33 horizontal M8 straps
 that reach the west and east edges (66 pin shapes). The figures are
-the same on commits a951e79 and 6b3bb32 and on run 011.
+the same on commits 66fa7d0, a951e79 and 6b3bb32 and on run 011.
+
+6.1 Power at the workload
+-------------------------
+
+The sign-off command's power check runs each level at TT in the func
+mode over the workload of the bench's sign-off runs (10,769 ns), with
+clk at 1.5 GHz. The power of each level of commit 66fa7d0 is given
+below by group in mW, as ``make power-report`` reads it from the
+check's run.
+
+===================  =======  =======
+Group                Slice    Top
+===================  =======  =======
+clock network        3.601    6.256
+sequential           8.364    5.417
+combinational        5.077    2.558
+macro, Liberty       7.933    0.000
+macro, IR allowance  30.000   440.000
+total                54.975   454.231
+===================  =======  =======
+
+The slice adds an allowance of 2.5 mW for each of its twelve SRAMs.
+The top counts each slice as a macro of 55.0 mW and nothing more, so
+its Liberty row for macros is zero and the eight slices make 440 mW of
+its total. The workload takes 592.0 nJ in a slice and 4,891.6 nJ in
+the engine. Release 1.1 drew 97.8 mW in each slice and 805.6 mW in the
+engine.
+
+The SRAM clocks and the register groups that load in few cycles are
+clocked through clock gates (design plan, section 4). At the workload
+the SRAM gates open in 6.7% of cycles in CHG, 23.6% in WK1 and 10.7%
+in WK2 and POT.
+
+6.2 Static IR drop
+------------------
 
 The static drop limit of 2% a rail is divided into 0.5% in the slice
-and 1.5% in the top. The sign-off command measured the figures below at
-0.70 V with 2.5 mW for each SRAM, the slice's on run 011 and the top's
-in the release run of commit a951e79.
+and 1.5% in the top. The sign-off command measures the figures below
+at 0.70 V with 2.5 mW for each SRAM, both levels in the release run of
+commit d1d3940.
 
 =======  ============================  ======  ================  ==========================
 Level    Sources                       Net     Drop              Worst point
 =======  ============================  ======  ================  ==========================
-slice    its 29 M7 pin shapes a net    VDD     0.317%, 2.22 mV   clkbuf_leaf_84_clk
-\                                      VSS     0.352%, 2.47 mV   clkbuf_leaf_84_clk
-top      its 186 M9 pin shapes a net   VDD     1.331%, 9.31 mV   over u_slice0
-\                                      VSS     1.235%, 8.65 mV   over u_slice7
+slice    its 29 M7 pin shapes a net    VDD     0.245%, 1.71 mV   clkbuf_leaf_17_clk
+\                                      VSS     0.215%, 1.50 mV   clkbuf_leaf_90_clk
+top      its 186 M9 pin shapes a net   VDD     0.75%, 5.24 mV    over u_slice0
+\                                      VSS     0.67%, 4.70 mV    over u_slice7
 =======  ============================  ======  ================  ==========================
 
-The top's analysis counts each slice at 97.8 mW, sign-off's power
-figure for the slice, and the engine at 805.6 mW in all (release run
-of commit a951e79). The peaks lie over the slices, whose current
-crosses the top's M8 and M9 straps and vias. The top's figure of run
-011, 0.589%, gave the slices no current and so left their drop out.
+The top's analysis counts each slice at 55.0 mW, which covers
+sign-off's power figure for the slice (section 6.1). In release 1.1 it
+counted 97.8 mW a slice and read 1.331% (VDD) and 1.235% (VSS), with
+the peaks over the slices, whose current crosses the top's M8 and M9
+straps and vias. The top's figure of run 011, 0.589%, gave the slices
+no current and so left their drop out.
 
 These figures assume that the chip's supply reaches each M9 strap of
 the engine at its full potential, because the analysis feeds all M9
@@ -421,10 +474,12 @@ that read the mode file. The two check tables list both sets of
 slacks and the reference pin of each clock, mode and corner.
 
 The SDC part of the target (``make views-sdc``) was run on the sign-off
-databases and extraction of the release run of commit a951e79. Its
-files are listed below. Every file passed the check above at its own
-corner, with a difference of 0.000 ps in every clock's and every
-port's slack. The last column compares the clk reference pin with the
+databases and extraction of the release run of commit a951e79, and not
+on those of commit 66fa7d0. Its files, listed below, therefore belong
+to release 1.1, and those of release 1.2 must be written from the
+databases of run 016. Every file passed the check above at its own
+corner, with a difference of 0.000 ps in every clock's and every port's
+slack. The last column compares the clk reference pin with the
 one that the sign-off command's own session of the same mode and
 corner names.
 
@@ -452,14 +507,14 @@ without a clock edge in a session that reads the mode file, so the mean
 and the pin differ from those of sign-off's shift sessions, which take
 the mean over all registers as in the func mode.
 
-On run 011 and on commits 6b3bb32 and a951e79 sign-off's three SPEF
-corners are one extraction with the kit's rules, so the copies have the
-same content, and the manifest notes it. The SRAM fakeram_256x64 is an
+On run 011 and on commits 6b3bb32, a951e79 and 66fa7d0 sign-off's
+three SPEF corners are one extraction with the kit's rules, so the
+copies have the same content, and the manifest notes it. The SRAM fakeram_256x64 is an
 empty cell in both GDS files, because the kit gives it as LEF and
 Liberty only. The target does not check that sign-off's parasitics
 belong to the routed databases that it reads, so it must run after the
 sign-off command on the same layouts. Only its SDC part was run for
-this document.
+this document, on commit a951e79.
 
 9 What was run and what was not
 ===============================
@@ -474,33 +529,39 @@ The items below bound the figures of this document.
   rest on it (slice timing, the slices' clock-tree paths in section 2,
   the drop in section 6) are estimates.
 - The insertion delays of the tables of section 2 are timed
-  hierarchically on sign-off's extraction of commit 6b3bb32, one set of
-  parasitics for all three corners, and were not timed again on commit
-  a951e79. Flat timing of the two layouts differs by at most 0.1 ps in
-  the insertion, the skew and the tap arrivals.
-- The sign-off command's slack and electrical checks on commit a951e79
-  read a worst setup slack of +19.2 ps at SS and a worst hold slack of
-  +4.0 ps at FF over both modes, and all 13 electrical items passed.
-  The flow's own report, on its own extraction, reads setup +13.3 ps at
-  SS and a hold slack at FF that rounds to zero (-0.0 ps).
-- Flat timing of commit a951e79 meets setup by 15.4 ps at SS, and hold
-  by 5.8 ps at SS and 4.6 ps at FF in the func mode, in the shift mode
-  and with scan_en free. It counts the register port's input delays
-  from a register near the mean clk arrival of all registers, which the
-  slices' registers dominate and which lies earlier than the top's own.
-  The routed ECO therefore holds the AXI4-Lite inputs 15 ps before the
-  top's clk mean, to avoid the 1.2 ps hold miss that flat timing found
-  on commit 6b3bb32.
-- The DRC deck of the top's release run covered 497 of the die's 2,484
-  windows, and the markers of 14 rules that stock blocks also break
-  were not judged.
+  hierarchically on sign-off's extraction of commit 66fa7d0, one set of
+  parasitics for all three corners. Flat timing of the same layout
+  clocks the top's clk registers 3.5 ps earlier on average at SS
+  (545.0 against 548.5 ps) and the axil_clk registers at the same mean
+  (538.1 ps).
+- The sign-off command's slack and electrical checks on commit 66fa7d0
+  read a worst setup slack of +7.1 ps at SS and a worst hold slack of
+  +2.6 ps at FF over both modes on the top, and +14.2 ps and +3.3 ps
+  (both at SS) on the slice. All 13 electrical items passed at each
+  level.
+- Flat timing of commit 66fa7d0 meets setup by 1.2 ps at SS, from
+  u_stream_out.port_data[179] to m_axis_tdata[179], and hold by 9.0 ps
+  at SS and 5.8 ps at FF in the func mode, in the shift mode and with
+  scan_en free. It counts the port budgets from a register near the
+  mean clk arrival of all registers (u_slice6/u_stage_ring.ring[30] on
+  that path), which the slices' registers dominate and which lies
+  earlier than the top's own. The top's sign-off run counts the same
+  budget from a register of the top
+  (u_stream_out.u_fifo.g_entry[12].value[54]) and reads +86.8 ps on the
+  same path.
+- The DRC deck of the top's release run covered 497 of the die's
+  2,484 windows, and the markers of 14 rules that stock blocks also
+  break were not judged. It found 32 markers of M4.S.2 inside the
+  slices, at the WK1 SRAMs' pin edge (signoff/pending). A count over the
+  routed slice DEF finds 27 such wire ends in each slice.
 - The routed top's equivalence to the RTL is proved in CI as a chain,
   from the RTL to the placed top and from the placed to the routed
-  top. CI on commit a951e79 proved both steps.
+  top. CI on commit 0eda35e, with the layouts of commit 66fa7d0,
+  proved both steps.
 - The static IR analysis feeds all M9 pin shapes as ideal sources,
-  counts each slice at a fixed 97.8 mW in the top's run, and models no
-  package. No dynamic drop was analysed.
+  counts each slice at a fixed 55.0 mW in the top's power and drop, and
+  models no package. No dynamic drop was analysed.
 - Scan is checked for shift only. No test patterns were generated, and
   capture is timed only as the func mode.
-- Of the hand-off set of commit a951e79 only the mode SDCs were
-  written for this document.
+- Of the hand-off set only the mode SDCs of commit a951e79 were
+  written for this document. No view of commit 66fa7d0 was written.

@@ -346,4 +346,5 @@ The findings and their fixes are listed in the following table.
        that no supply via lies within reach of a pin's wire end.
      - sign-off drc of both levels; a count of such wire ends in the
        routed slice DEF (27 a slice, none in release 1.1's slice)
-     - open: in signoff/pending (run 016)
+     - open: in signoff/pending; attempt 1 (inner columns moved clear
+       of the straps) removed the wire ends but was not landed (run 016)

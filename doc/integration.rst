@@ -473,15 +473,15 @@ slack of every clock, and of every port, within 0.01 ps of the session
 that read the mode file. The two check tables list both sets of
 slacks and the reference pin of each clock, mode and corner.
 
-The SDC part of the target (``make views-sdc``) was run on the sign-off
-databases and extraction of the release run of commit a951e79, and not
-on those of commit 66fa7d0. Its files, listed below, therefore belong
-to release 1.1, and those of release 1.2 must be written from the
-databases of run 016. Every file passed the check above at its own
-corner, with a difference of 0.000 ps in every clock's and every port's
-slack. The last column compares the clk reference pin with the
-one that the sign-off command's own session of the same mode and
-corner names.
+``make views`` ran on the sign-off databases and extraction of the
+release run of commit d1d3940 (run 016) and wrote 35 files. Each of
+the twelve mode SDCs passed the check above at its own corner, with no
+port's setup or hold slack differing from the mode file, and the
+engine's Liberty passed its check against flat timing. The last column
+below compares the clk reference pin with the one that the sign-off
+command's own session of the same mode and corner names, as read on
+the files of release 1.1 (commit a951e79), and was not read again on
+those of run 016.
 
 ======  =====  ===============================  =====  ===================================
 Level   Mode   Files                            Ports  clk reference pin

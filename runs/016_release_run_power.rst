@@ -68,7 +68,19 @@ stands in signoff/pending with this cause. The fix to try is to set
 the macro grid's M5 strap off the SRAM pin edge, so that no supply via
 lands within reach of a pin's wire end. It changes the slice's layout,
 so it needs the full sequence again: both levels rebuilt, recorded and
-signed off, which did not fit in this run.
+signed off.
+
+A first attempt moved each inner column by whole sites until no M5
+strap lay within 0.25 um inside its pin edge or over it (WK1 from
+x = 36.018 to 35.802 um, WK2 unchanged), in a build of its own that was
+not committed. The count above then found no such wire end in the
+routed slice, and the slice's sign-off drc (same windows as its release
+run) and slack passed (setup +9.2 ps, hold +4.9 ps). Its electrical
+check failed on one input port, chg_addr[6], which met logic without a
+buffer, and the top built on that slice read -5.4 ps of setup at SS in
+the flow's routed report, which CI's route gate would fail. The change
+was therefore not landed, and the attempt counts as the first of the
+three.
 
 3 Own checks
 ============
@@ -84,7 +96,15 @@ hold buffers 4.34% and utilization 62.0%, and for the top SLVT 11.2%,
 hold buffers 3.99% (4,353 cells) and channels of 10.002 um. The scan
 shift through all 40 chains and the four-state run passed.
 
-4 CI
+4 Views
+=======
+
+``make views`` then ran on this run's databases and wrote 35 files.
+All twelve mode SDCs (two levels, two modes, SS, TT and FF) passed the
+standalone check with no port's slack differing from the mode file,
+and the engine's Liberty passed its check against flat timing.
+
+5 CI
 ====
 
 CI of commit d1d3940 in a clean clone with an empty HOME failed at the

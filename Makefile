@@ -204,8 +204,8 @@ slice-cts: slice-place
 	$(call stage,slice-cts,$(STAMPS)/cts.sha,$(CTS_INPUTS),$(SCAN_STITCH) $(PNR_CTS_ARGS),$(CTS_CMD))
 	@cat $(SLICE_CTS)/summary.rpt
 
-GRT_INPUTS = $(STAMPS)/cts.sha flow/msm_slice/grt_pre.tcl flow/msm_slice/report_route.tcl \
-  flow/report_figures.tcl
+GRT_INPUTS = $(STAMPS)/cts.sha flow/msm_slice/grt_pre.tcl flow/msm_slice/pin_vias.tcl \
+  flow/msm_slice/report_route.tcl flow/report_figures.tcl
 GRT_CMD = \
   rm -f $(SLICE_ORFS_REPORTS)/congestion*.rpt && \
   $(ORFS) do-5_1_grt && \

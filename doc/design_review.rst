@@ -342,9 +342,27 @@ The findings and their fixes are listed in the following table.
        router keeps the LEF's 36 nm and the kit's deck asks 40 nm, so the
        top's DRC found 32 markers of M4.S.2 inside the slices.
      - high
-     - To try: the macro grid's M5 strap set off the SRAM pin edge, so
-       that no supply via lies within reach of a pin's wire end.
+     - The macro grid's M4-M5 vias whose pad lies within 40 nm of an
+       SRAM's pin band are removed before global routing (55 VSS vias on
+       each WK1 SRAM, 165 a slice); each supply bar keeps its vias to
+       the other straps that cross it. Placement and the tree are
+       unchanged.
      - sign-off drc of both levels; a count of such wire ends in the
-       routed slice DEF (27 a slice, none in release 1.1's slice)
-     - open: in signoff/pending; attempt 1 (inner columns moved clear
-       of the straps) removed the wire ends but was not landed (run 016)
+       routed slice DEF (27 a slice before, 0 after)
+     - RELEASE_RESULT_35
+   * - 36
+     - A new placement of the slice can lose an input port's buffer:
+       global placement's repair turned the buffer of seq_xy_start into
+       an inverter, and the setup repair at the tree stage rebuilt it
+       into the AND2 behind the port, so that sign-off's electrical
+       check found the port meeting logic with no buffer. The same
+       builds missed hold on an input port by up to 3.3 ps at FF where
+       the flow read +0.2 ps.
+     - medium
+     - None in release 1.2. The fix of case 35 is applied after the
+       tree, so the release keeps the placement and tree of run 015.
+       A port buffer held through the repairs (dont_touch after
+       buffer_ports) is the fix to take with the next change of the
+       slice's placement.
+     - sign-off electrical (port_buffers) and slack of the slice
+     - open: seen in two builds that were not landed (runs 016, 017)

@@ -514,6 +514,14 @@ the slices and M8 and M9 straps over the whole engine; its lower
 straps stop a row halo short of the slices. The drop limit of 2% a rail is shared as 0.5% in the
 slice and 1.5% in the top, with 2.5 mW for each SRAM.
 
+Each SRAM's M4 supply bars are joined by vias to every M5 strap that
+crosses them, except where the via's M4 pad would lie within 40 nm of
+the SRAM's pin band. A WK1 SRAM has a VSS strap along its pin edge, so
+its bars lose that one via each (55 vias an SRAM) and keep the others.
+The vias are removed before global routing, because the router would
+otherwise start pin wires 36 nm from their pads, inside the 40 nm that
+the layout rules ask.
+
 9 Checks beyond the sign-off command
 ====================================
 

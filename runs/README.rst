@@ -184,3 +184,15 @@ of each run is the file of the same number in this folder.
      - 4 at global route, 0 after detailed route
      - 0 router; sign-off drc 32 markers of M4.S.2 in the top (open)
      - slice 6,391 um2, top 7,826 um2 of cells; 54.975 and 454.2 mW
+   * - 017
+     - 4637224 (attempt 2, not landed), 0c9893b
+     - both
+     - macro-grid vias beside the SRAM pins removed with the power grid
+       (slice port buffer and hold at FF failed) and then before global
+       routing; quick sign-off of the slice, record of both levels
+     - slice +14.2, top +7.1
+     - 0.0
+     - slice +3.3, top +2.6
+     - 4 at global route, 0 after detailed route
+     - 0 router; wire ends 36 nm from a via pad 27 to 0 a slice
+     - slice 6,391 um2, top 7,826 um2 of cells; 54.975 and 454.2 mW

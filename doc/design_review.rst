@@ -349,8 +349,8 @@ The findings and their fixes are listed in the following table.
        unchanged.
      - sign-off drc of both levels; a count of such wire ends in the
        routed slice DEF (27 a slice before, 0 after)
-     - routed slice: 0 such wire ends, slice slack and electrical pass
-       (run 017); sign-off drc in the release run of commit 0c9893b
+     - pass: 0 such wire ends (run 017); no M4.S.2 marker in the
+       top's sign-off drc, 497 windows (run 018)
    * - 36
      - A new placement of the slice can lose an input port's buffer:
        global placement's repair turned the buffer of seq_xy_start into

@@ -18,6 +18,11 @@ layers and views.
 The measured figures come from the layouts of release 1.2, which
 commit 66fa7d0 built in run 015. The flow is deterministic, and the
 release run of commit d1d3940 (run 016) judged the same layouts.
+Commit 0c9893b removes the slice's supply vias beside the WK1 SRAM
+pins before routing (run 017). Its slice keeps the placement and tree
+of commit 66fa7d0, and every figure of the sign-off command, flat
+timing and the own checks read the same on its layouts in its release
+run (run 018), so the figures given for commit 66fa7d0 hold for them.
 They are listed below with the earlier layouts that some figures still
 come from, and the text names the run or commit wherever a figure does
 not come from commit 66fa7d0.
@@ -25,7 +30,10 @@ not come from commit 66fa7d0.
 =============  ==================================================================
 Layout         Origin
 =============  ==================================================================
-66fa7d0        commit 66fa7d0, run 015's layouts of both levels (release 1.2),
+0c9893b        commit 0c9893b, run 018's layouts (release 1.2): those of commit
+               66fa7d0 with the slice's supply vias beside the WK1 SRAM pins
+               removed and the slice routed again
+66fa7d0        commit 66fa7d0, run 015's layouts of both levels,
                with the SRAM clocks and the idle register groups gated
 a951e79        commit a951e79, run 014's layout (release 1.1): the top of run 013
                with a new routed ECO, with the slice of run 011
@@ -39,12 +47,14 @@ Both levels of commit 66fa7d0 were synthesized, placed and routed
 anew. The sign-off command's size, structure, placement, routing,
 power, slack, clocks, electrical, constrained and exceptions checks
 passed on them at both levels in run 015, and flat timing passed in
-every mode. The release run of commit d1d3940 (run 016) gave SIGNOFF
-PASS on the slice with 28 checks. The top passed 28 checks and failed
-drc on 32 markers of rule M4.S.2 inside the slices, which stand in
-signoff/pending (run 016, section 2), so release 1.2 is not signed off.
-The cell shares, the scan shift through every chain, flat timing and
-the four-state run passed in the same run.
+every mode. The release run of commit d1d3940 (run 016) failed the
+top's drc on 32 markers of rule M4.S.2 inside the slices, where signal
+wires left the WK1 SRAMs' pins 36 nm from a supply via. The release
+run of commit 0c9893b (run 018) gave SIGNOFF PASS on the slice with 28
+checks, and the top passed 28 checks and a drc without a judged
+marker, which failed only on the pending row that commit bbbda5d
+removes. The cell shares, the scan shift through every chain, flat
+timing and the four-state run passed in the same run.
 
 1 Outline and pins
 ==================
@@ -474,7 +484,8 @@ that read the mode file. The two check tables list both sets of
 slacks and the reference pin of each clock, mode and corner.
 
 ``make views`` ran on the sign-off databases and extraction of the
-release run of commit d1d3940 (run 016) and wrote 35 files. Each of
+release runs of commit d1d3940 (run 016) and of commit 0c9893b
+(run 018) and wrote 35 files each time. In each run, each of
 the twelve mode SDCs passed the check above at its own corner, with no
 port's setup or hold slack differing from the mode file, and the
 engine's Liberty passed its check against flat timing. The last column
@@ -551,17 +562,21 @@ The items below bound the figures of this document.
   same path.
 - The DRC deck of the top's release run covered 497 of the die's
   2,484 windows, and the markers of 14 rules that stock blocks also
-  break were not judged. It found 32 markers of M4.S.2 inside the
-  slices, at the WK1 SRAMs' pin edge (signoff/pending). A count over the
-  routed slice DEF finds 27 such wire ends in each slice.
+  break were not judged. In run 016 it found 32 markers of M4.S.2
+  inside the slices, at the WK1 SRAMs' pin edge. On the layouts of
+  commit 0c9893b it found none, and a count over the routed slice DEF
+  finds no wire end within 40 nm of a supply via pad (27 a slice
+  before).
 - The routed top's equivalence to the RTL is proved in CI as a chain,
   from the RTL to the placed top and from the placed to the routed
-  top. CI on commit 0eda35e, with the layouts of commit 66fa7d0,
-  proved both steps.
+  top. CI on commit 0eda35e, with the layouts of commit 66fa7d0, and
+  on commit 601fecc, with those of commit 0c9893b, proved both steps
+  and the slice's equivalence.
 - The static IR analysis feeds all M9 pin shapes as ideal sources,
   counts each slice at a fixed 55.0 mW in the top's power and drop, and
   models no package. No dynamic drop was analysed.
 - Scan is checked for shift only. No test patterns were generated, and
   capture is timed only as the func mode.
-- Of the hand-off set only the mode SDCs of commit a951e79 were
-  written for this document. No view of commit 66fa7d0 was written.
+- The hand-off views are not kept in the repository. ``make views``
+  writes them again from the sign-off run of the same checkout, as it
+  did in runs 016 and 018.

@@ -196,3 +196,14 @@ of each run is the file of the same number in this folder.
      - 4 at global route, 0 after detailed route
      - 0 router; wire ends 36 nm from a via pad 27 to 0 a slice
      - slice 6,391 um2, top 7,826 um2 of cells; 54.975 and 454.2 mW
+   * - 018
+     - 0c9893b, bbbda5d
+     - both, flat
+     - release run: full sign-off of both levels under --release, own
+       checks, views
+     - slice +14.2, top +7.1 (flat +1.2)
+     - 0.0
+     - slice +3.3, top +2.6 (flat +5.8)
+     - 4 at global route, 0 after detailed route
+     - 0 router; sign-off drc 0 judged markers at both levels
+     - slice 6,391 um2, top 7,826 um2 of cells; 54.975 and 454.2 mW

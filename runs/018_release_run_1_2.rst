@@ -83,7 +83,18 @@ beside this release run.
 5 Sign-off of commit bbbda5d
 ============================
 
-The sign-off command runs again under ``--release`` on both levels at
+The sign-off command ran again under ``--release`` on both levels at
 commit bbbda5d, in the same checkout and on the same layouts, since
-the flow's stages find their inputs unchanged. Its result is added here
-when it ends.
+the flow's stages found their inputs unchanged. The two levels ran side
+by side (``make signoff-slice`` and ``make signoff-engine``), not in
+order as ``make signoff`` runs them. The slice gave SIGNOFF PASS with 28
+checks. The top passed 28 checks, its drc among them (no judged marker
+in the same 497 windows, 4,942 s), and failed the levels check::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail msm_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL msm_engine (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The slice's own run was still going when the top's run began, so the
+top found no finished run of the slice. The top's run is repeated
+after the slice's, with the slice's run left in place.

@@ -97,4 +97,7 @@ in the same 497 windows, 4,942 s), and failed the levels check::
 
 The slice's own run was still going when the top's run began, so the
 top found no finished run of the slice. The top's run is repeated
-after the slice's, with the slice's run left in place.
+after the slice's, with the slice's run left in place. The own steps of
+``make signoff`` (flat timing, shares, scan shift, four-state run)
+ran again at commit bbbda5d and passed with the figures of section 2,
+and doc/flat_timing.rst is the file that this flat timing wrote.

@@ -101,3 +101,13 @@ after the slice's, with the slice's run left in place. The own steps of
 ``make signoff`` (flat timing, shares, scan shift, four-state run)
 ran again at commit bbbda5d and passed with the figures of section 2,
 and doc/flat_timing.rst is the file that this flat timing wrote.
+
+The top's run was then repeated at commit bbbda5d in the same checkout,
+after the slice's run had ended, into a folder of its own::
+
+  PASS  drc          3 of 3 items passed, 4839 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS msm_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+With the slice's SIGNOFF PASS of the same commit, release 1.2 is signed
+off at commit bbbda5d on the layouts of commit 0c9893b, and tagged v1.2.

@@ -200,7 +200,7 @@ of each run is the file of the same number in this folder.
      - 0c9893b, bbbda5d
      - both, flat
      - release run: full sign-off of both levels under --release, own
-       checks, views
+       checks, views; SIGNOFF PASS at both levels on bbbda5d
      - slice +14.2, top +7.1 (flat +1.2)
      - 0.0
      - slice +3.3, top +2.6 (flat +5.8)

@@ -194,7 +194,7 @@ slice_report = mkdir -p $(1) && \
   SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
   $(PNR_RUN) flow/msm_slice/report_route.tcl > $(1).log 2>&1
 
-CTS_INPUTS = $(STAMPS)/place.sha flow/msm_slice/cts_pre.tcl \
+CTS_INPUTS = $(STAMPS)/place.sha flow/msm_slice/cts_pre.tcl flow/port_buffers.tcl \
   flow/msm_slice/cts_post.tcl flow/msm_slice/report_route.tcl flow/report_figures.tcl
 CTS_CMD = \
   $(ORFS) CTS_TOOL_ARGS='$(PNR_CTS_ARGS)' do-cts && \
@@ -205,6 +205,7 @@ slice-cts: slice-place
 	@cat $(SLICE_CTS)/summary.rpt
 
 GRT_INPUTS = $(STAMPS)/cts.sha flow/msm_slice/grt_pre.tcl flow/msm_slice/pin_vias.tcl \
+  flow/msm_slice/grt_post.tcl flow/port_buffers.tcl \
   flow/msm_slice/report_route.tcl flow/report_figures.tcl
 GRT_CMD = \
   rm -f $(SLICE_ORFS_REPORTS)/congestion*.rpt && \

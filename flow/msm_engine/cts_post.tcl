@@ -168,38 +168,14 @@ estimate_parasitics -placement
 # =====================================================================
 # Port buffers
 # =====================================================================
-# Every port that switches meets a buffer. The top's scan gates were
-# wired to their ports after the placement had buffered the ports, and
-# the repair takes a port buffer off where that gains time, so after
-# the repair a port without one gets one, and every port's buffer is
-# kept by dont_touch from here on.
-set port_cell BUFx6f_ASAP7_75t_R
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk axil_clk}} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 0} {
-    continue
-  }
-  set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
-  if {[lsearch -glob $masters TIE*] >= 0} {
-    continue
-  }
-  if {[llength $iterms] > 1 || ![regexp {^(BUF|HB)} [lindex $masters 0]]} {
-    regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _ stem
-    set port_buffer [insert_buffer -buffer_cell $port_cell \
-      -net [string map {[ \\[ ] \\]} [$net getName]] \
-      -buffer_name port_buffer_$stem -net_name port_buffer_${stem}_net]
-    incr port_buffers
-  } else {
-    set port_buffer [get_cells [string map {[ \\[ ] \\]} [[[lindex $iterms 0] getInst] getName]]]
-  }
-  set_dont_touch $port_buffer
+# The top's scan gates were wired to their ports after the placement
+# had buffered the ports, so some ports first get their buffer here.
+# Every port's buffer is then kept by dont_touch.
+source [file join [file dirname [info script]] .. port_buffers.tcl]
+add_port_buffers BUFx6f_ASAP7_75t_R {clk axil_clk} {^(BUF|HB)}
+foreach cell [port_buffer_cells {clk axil_clk}] {
+  set_dont_touch $cell
 }
-utl::info FLW 964 "$port_buffers ports given a buffer."
 
 # Supplies and places of the port buffers
 global_connect

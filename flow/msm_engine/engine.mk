@@ -129,7 +129,7 @@ SLICE_LATENCY = \
   latency=$$(awk '$$1 == "mean" && $$3 == "to" && $$4 == "flops" { print $$5 }' $(SLICE_ROUTE_SUMMARY)) && \
   test -n "$$latency"
 ENGINE_CTS_INPUTS = $(ENGINE_STAMPS)/place.sha $(SLICE_ROUTE_SUMMARY) \
-  $(addprefix $(ENGINE_SCRIPTS)/,htree.tcl cts_post.tcl clock_arrival.tcl report_stage.tcl) \
+  $(addprefix $(ENGINE_SCRIPTS)/,htree.tcl cts_post.tcl clock_arrival.tcl report_stage.tcl) flow/port_buffers.tcl \
   flow/report_figures.tcl $(PNR_HTREE_HOOK)
 ENGINE_CTS_CMD = \
   $(SLICE_LATENCY) && \

@@ -81,4 +81,5 @@ export HOLD_SLACK_MARGIN        = 8
 # Routing
 # =====================================================================
 export PRE_GLOBAL_ROUTE_TCL     = $(PROJECT_ROOT)/flow/msm_slice/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/msm_slice/grt_post.tcl
 export SKIP_REPORT_METRICS      = 1

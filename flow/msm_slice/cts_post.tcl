@@ -91,3 +91,22 @@ repair_timing_helper
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# =====================================================================
+# Port buffers
+# =====================================================================
+# The placement's repair turns some port buffers into single
+# inverters, which serve as well. Only the buffers added here are held,
+# since holding every port's buffer took sizes from the global-route
+# repair and cost 1.5 ps of routed setup.
+source [file join [file dirname [info script]] .. port_buffers.tcl]
+set added [add_port_buffers BUFx4_ASAP7_75t_R {clk} {^(BUF|HB|INV)}]
+if {[llength $added] > 0} {
+  foreach cell $added {
+    set_dont_touch $cell
+  }
+  global_connect
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+}

@@ -360,10 +360,13 @@ The findings and their fixes are listed in the following table.
        builds missed hold on an input port by up to 3.3 ps at FF where
        the flow read +0.2 ps.
      - medium
-     - None in release 1.2. The fix of case 35 is applied after the
-       tree, so the release keeps the placement and tree of run 015.
-       A port buffer held through the repairs (dont_touch after
-       buffer_ports) is the fix to take with the next change of the
-       slice's placement.
-     - sign-off electrical (port_buffers) and slack of the slice
-     - open: seen in two builds that were not landed (runs 016, 017)
+     - After the tree-stage repair a port without a buffer or inverter
+       gets a held buffer, and the flow stops after global routing on
+       any port left without one. Release 1.2's layouts are unchanged
+       by it. The hold miss of those builds is not addressed by this
+       fix.
+     - sign-off electrical (port_buffers) and slack of the slice; the
+       hook after global routing, seen to stop on a database with one
+       port buffer removed (run 019)
+     - fix in the flow (run 019); not yet met by a new placement of
+       the slice

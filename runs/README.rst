@@ -207,3 +207,15 @@ of each run is the file of the same number in this folder.
      - 4 at global route, 0 after detailed route
      - 0 router; sign-off drc 0 judged markers at both levels
      - slice 6,391 um2, top 7,826 um2 of cells; 54.975 and 454.2 mW
+   * - 019
+     - d8fa5e3
+     - both, flat
+     - slice port buffers added after the tree-stage repair and checked
+       after global routing; release run of the new commit, SIGNOFF PASS
+       at both levels, layouts equal to run 018's
+     - slice +14.2, top +7.1 (flat +1.2)
+     - 0.0
+     - slice +3.3, top +2.6 (flat +5.8)
+     - 4 at global route, 0 after detailed route
+     - 0 router; sign-off drc 0 judged markers at both levels
+     - slice 6,391 um2, top 7,826 um2 of cells; 54.975 and 454.2 mW

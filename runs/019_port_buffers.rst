@@ -109,5 +109,6 @@ utilization 62.0%; top SLVT 11.2%, hold buffers 3.99%, channels
 10.0 um), the scan shift through 4 and 36 chains, and the four-state
 run. The hand-off views were not rebuilt in this run. CI on d8fa5e3
 passed in 35 min 49 s on a clean clone with an empty HOME, beside the
-sign-off run at nine jobs, which is over the 30 minutes aimed at. CI
-of 601fecc took 29 min 25 s beside run 018.
+sign-off run at nine jobs, which is over the 30 minutes aimed at. On
+the idle machine, CI of c0bbd0b (this record added to d8fa5e3) passed
+in 25 min 5 s.

@@ -137,8 +137,14 @@ register read 0. Signed fields read back as written, without sign
 extension.
 
 The bits of STATUS are listed below. Live bits follow the state of the
-clk domain and are read through the synchronous crossing. Sticky bits
-are set by events and cleared by writing 1 to them.
+clk domain and are read as they stand at the edge that accepts the
+read. Sticky bits are set by events and cleared by writing 1 to them.
+A sticky bit is set at the first axil_clk edge at least two clk cycles
+after its event: the transfer of the last potential beat (DONE), the
+decision of the START (START_ERR), or the transfer of the beat whose
+tlast disagrees (TLAST_ERR). An accepted START therefore shows BUSY to
+a read accepted at the second axil_clk edge after its write takes
+effect, and a refused one shows START_ERR from the third.
 
 =====  ============  ======  ===========================================================
 Bit    Name          Kind    Meaning
@@ -217,7 +223,9 @@ ignored and read as zero.
 
 A load begins with the first beat accepted while no load is in
 progress. At that beat the sizes of GRID are latched as the load's
-sizes, LOADING rises and CHARGE_VALID falls. The load ends with its
+sizes, LOADING rises and CHARGE_VALID falls. A GRID write or an
+axil_rst_n that takes effect at the edge of the first beat applies to
+that load. The load ends with its
 last beat: LOADING falls and CHARGE_VALID rises. The next accepted
 beat begins a new load. s_axis_tlast is expected on the last beat and
 only there. When it disagrees, TLAST_ERR is set and the beat counts as
@@ -269,15 +277,16 @@ A level runs as follows:
    stream-out unit begins to read the potential, and the charge port
    opens again. A charge beat that waits for it is taken at most 16 clk
    edges before the edge at which m_axis_tvalid first rises.
-5. After the last potential beat, UNLOAD falls, DONE is set and, if
-   enabled, irq rises.
+5. UNLOAD falls at the edge after the last potential beat, DONE is
+   set and, if enabled, irq rises.
 
 The charge grid stays valid after a level, so START may be written
 again with new coefficients and no new load. Its sizes are still those
 of the load.
 
 At size 24 x 24 x 24 the time from the START write's acceptance to the
-first potential beat is at most 3,200 clk cycles a term. With four
+first potential beat is at most 3,200 clk cycles a term. The bound
+holds at every size. With four
 terms, a charge grid already held and m_axis_tready high, the first
 potential beat is transferred exactly 12,097 clk cycles after the clk
 edge at which the START write takes effect (section 3.2), and the grid's
@@ -295,10 +304,13 @@ it sets START_ERR is not specified.
 START is decided in the clk domain at the second clk edge after the
 edge at which its write takes effect (section 3.2). A START that meets
 the conditions holds s_axis_tready low for one clk cycle from that edge
-and is then accepted. A charge beat accepted up to and including that
-edge begins a new load, so CHARGE_VALID falls and the START is refused
-with START_ERR. s_axis_tready then rises again in the next cycle. A
-START refused for any other reason leaves s_axis_tready as it is.
+and is then accepted. A charge beat accepted at that edge begins a new
+load, so CHARGE_VALID falls and the START is refused with START_ERR.
+s_axis_tready then rises again in the next cycle. A beat accepted at an
+earlier edge refuses the START as any other reason does. A START
+refused for any other reason leaves s_axis_tready as it is. A START
+decided at the edge of a load's last beat or at the next edge is
+refused, because CHARGE_VALID follows the beat by one cycle.
 
 5.3 Requests that meet
 ----------------------
@@ -317,6 +329,7 @@ START before a complete charge grid               refused, START_ERR
 START in the clk cycle of a load's first beat     the beat is taken and START refused, START_ERR
 charge beat during a run                          not accepted (s_axis_tready low)
 charge beat during an unload                      accepted; the load proceeds normally
+GRID write at the edge of a load's first beat     used by that load
 GRID write after a load's first beat              used by the next load only
 write or read of an unmapped address              SLVERR; no effect; reads 0
 ================================================  ===============================================
@@ -356,7 +369,9 @@ of reset, and s_axis_tready waits for it. The register domain keeps its
 registers and sticky bits, so a DONE from a completed level stays set
 and irq is unchanged. The live STATUS bits read 0 from the cycle after
 rst_n is sampled low. If rst_n is asserted within two clk cycles after
-the last potential beat, DONE may or may not be set.
+the last potential beat, DONE may or may not be set. The same holds
+for START_ERR and TLAST_ERR, counted from the START's decision and
+from the beat.
 
 6.2 axil_rst_n alone
 --------------------
@@ -367,8 +382,10 @@ completes with the configuration it latched. A level that completes
 after axil_rst_n is released sets DONE as usual. One that completes
 while axil_rst_n is low leaves DONE clear. For a level whose last beat
 comes 1 to 4 clk cycles before the release, DONE may or may not be
-set. A START whose write took effect at an edge before the first
-edge that samples axil_rst_n low takes effect.
+set. The same holds for START_ERR and TLAST_ERR, counted from the
+START's decision and from the beat. A START whose write took effect at
+an edge before the first edge that samples axil_rst_n low takes
+effect, with the configuration written before it.
 
 6.3 Both together
 -----------------

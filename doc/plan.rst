@@ -143,6 +143,8 @@ y-strip fills, pass fills, turn latency, barriers     at most 176
 term                                                  at most 3,200
 ====================================================  ==========
 
+At one lane a pass takes 1,728 cycles, with the same overhead.
+
 4 Units
 =======
 
@@ -203,7 +205,8 @@ destination port register, and xbar_out, which is that port register.
 Port              Dir    Width  Function
 ================  =====  =====  ===========================================================
 clk               in     1      clock tap
-rst_n             in     1      from the top's reset pipeline, synchronous, active low
+rst_n             in     1      from the top's reset pipeline, synchronous, active low,
+                                  at least 16 clk cycles
 slice_id          in     3      slice index, tied off in the top
 seq_nx            in     5      grid size in x, stable during a level
 seq_ny            in     5      grid size in y, stable during a level
@@ -243,7 +246,8 @@ the last term's seq_z_done. The slice needs no back-pressure on any of
 them. The sizes must be valid with the first command that uses them
 and stay stable until the unload ends.
 
-seq_ready is rst_n delayed by two edges. seq_xy_done is a one-cycle
+seq_ready is rst_n delayed by two edges. The control state is reset
+with the same two-edge delay. seq_xy_done is a one-cycle
 pulse one edge after the last WK2 write. seq_z_done is a one-cycle
 pulse once both the last POT write and the last turn write have
 happened, so a slice that owns no column still waits for the turn.

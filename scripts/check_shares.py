@@ -13,6 +13,8 @@ import re
 import sys
 from pathlib import Path
 
+import pending
+
 ROOT = Path(__file__).resolve().parents[1]
 sys.dont_write_bytecode = True
 
@@ -59,36 +61,27 @@ def read_classes(paths):
     return classes
 
 
-def read_pending(path):
-    if path is None:
-        return set()
-    try:
-        lines = path.read_text().splitlines()
-    except FileNotFoundError:
-        return set()
-    except OSError as error:
-        raise Unreadable(f"{path}: {error}")
-    return {line.split()[0] for line in lines if line.strip() and not line.startswith("#")}
-
-
 # ---------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------
 class Result:
-    def __init__(self, pending):
-        self.pending = pending
+    def __init__(self, rows):
+        self.rows = rows
         self.failed = []
         self.opened = 0
 
-    def check(self, passed, key, what, detail):
+    def check(self, passed, key, what, detail, value=None, unit=None, worse="lower"):
         if passed:
             print(f"pass  {what}: {detail}")
-        elif key in self.pending:
+            return
+        reason = pending.refusal(self.rows, key, value, unit, worse)
+        if reason is None:
             print(f"open  {what}: {detail} (listed as {key})")
             self.opened += 1
         else:
-            print(f"FAIL  {what}: {detail}")
-            self.failed.append(f"{key:<30}  {detail}")
+            print(f"FAIL  {what}: {detail} ({reason})")
+            figure = f"{value:g} {unit}  " if value is not None else ""
+            self.failed.append(f"{key:<30}  {figure}{detail}")
 
 
 def cell_figures(layout, sizes, classes):
@@ -115,14 +108,15 @@ def check_shares(result, level, cells):
     share = 100 * slvt / len(cells)
     result.check(share <= SLVT_SHARE_PCT, f"{level}_slvt_share",
                  f"SLVT at most {SLVT_SHARE_PCT:.0f} % of cells",
-                 f"{share:.1f} % ({slvt} of {len(cells)})")
+                 f"{share:.1f} % ({slvt} of {len(cells)})", share, "%", "higher")
 
     area = sum(cell_area for _, _, cell_area in cells)
     hold = [cell_area for name, _, cell_area in cells if HOLD_NAME.match(name)]
     share = 100 * sum(hold) / area
     result.check(share < HOLD_SHARE_PCT, f"{level}_hold_share",
                  f"hold buffers under {HOLD_SHARE_PCT:.0f} % of cell area",
-                 f"{share:.2f} % ({len(hold)} cells, {sum(hold):.1f} of {area:.1f} um2)")
+                 f"{share:.2f} % ({len(hold)} cells, {sum(hold):.1f} of {area:.1f} um2)",
+                 share, "%", "higher")
 
 
 def check_utilization(result, layout, sizes, cells, blocks):
@@ -143,7 +137,8 @@ def check_utilization(result, layout, sizes, cells, blocks):
     result.check(within, "slice_utilization",
                  f"utilization {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f} %",
                  f"{utilization:.1f} % ({cell_area:.1f} um2 of cells and {macro_area:.1f} "
-                 f"of {len(blocks)} SRAMs over {core:.1f} um2 of core)")
+                 f"of {len(blocks)} SRAMs over {core:.1f} um2 of core)",
+                 utilization, "%", "higher" if utilization > UTILIZATION_PCT else "lower")
 
     rows_area = sum((row[2] - row[0]) * ROW_HEIGHT_UM * row[3] for row in layout["rows"])
     print(f"note  cells over the rows' area: {100 * cell_area / rows_area:.1f} % "
@@ -171,9 +166,12 @@ def check_channels(result, def_path, slice_lef):
         gaps += [round(right - left - width, 3) for left, right in zip(xs, xs[1:])]
     if len(gaps) != SLICES - len(rows):
         raise Unreadable("slices do not form rows")
+    # Overlapping slices have no figure that a row could waive.
+    widest = max(gaps) if min(gaps) > 0 else None
     result.check(all(0 < gap <= MAX_CHANNEL_UM for gap in gaps), "engine_channels",
                  f"channels between slices at most {MAX_CHANNEL_UM:.0f} um",
-                 f"{min(gaps):.3f} to {max(gaps):.3f} um in {len(rows)} rows")
+                 f"{min(gaps):.3f} to {max(gaps):.3f} um in {len(rows)} rows",
+                 widest, "um", "higher")
 
 
 # ---------------------------------------------------------------------
@@ -192,20 +190,20 @@ def main():
         parser.error("--slice-lef is needed for the engine")
 
     try:
-        pending = read_pending(args.pending)
+        pending_rows = pending.read(args.pending)
         lefs = args.lef + ([args.slice_lef] if args.slice_lef else [])
         sizes = check_slice.read_sizes(lefs)
         classes = read_classes(lefs)
         layout = check_slice.read_def(args.def_path)
         cells, blocks = cell_figures(layout, sizes, classes)
 
-        result = Result(pending)
+        result = Result(pending_rows)
         check_shares(result, args.level, cells)
         if args.level == "slice":
             check_utilization(result, layout, sizes, cells, blocks)
         else:
             check_channels(result, args.def_path, args.slice_lef)
-    except Unreadable as error:
+    except (Unreadable, pending.Unreadable) as error:
         print(f"check_shares.py: cannot check: {error}", file=sys.stderr)
         return 2
 

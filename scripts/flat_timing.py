@@ -13,6 +13,8 @@ import math
 import sys
 from pathlib import Path
 
+import pending
+
 MODES = ("func", "shift", "free")
 CORNERS = ("SS", "FF")
 SLICES = [f"u_slice{index}" for index in range(8)]
@@ -115,20 +117,23 @@ def read_sinks(folder):
 # Judgement
 # ---------------------------------------------------------------------
 class Result:
-    def __init__(self, pending):
-        self.pending = pending
+    def __init__(self, rows):
+        self.rows = rows
         self.failed = []
         self.opened = []
 
-    def check(self, passed, key, what, detail):
+    def check(self, passed, key, what, detail, value=None, unit=None, worse="lower"):
         if passed:
             print(f"pass  {what}: {detail}")
-        elif key in self.pending:
+            return
+        reason = pending.refusal(self.rows, key, value, unit, worse)
+        if reason is None:
             print(f"open  {what}: {detail} (listed as {key})")
             self.opened.append(key)
         else:
-            print(f"FAIL  {what}: {detail}")
-            self.failed.append(f"{key:<30}  {detail}")
+            print(f"FAIL  {what}: {detail} ({reason})")
+            figure = f"{value:g} {unit}  " if value is not None else ""
+            self.failed.append(f"{key:<30}  {figure}{detail}")
 
 
 def mean(values):
@@ -149,27 +154,29 @@ def judge_timing(result, sessions):
         count, names = session["unannotated"]
         result.check(count == 0, f"flat_parasitics_{tag}",
                      f"loaded drivers with parasitics, {label}",
-                     f"{count} without" + (f", such as {names}" if count else ""))
+                     f"{count} without" + (f", such as {names}" if count else ""),
+                     count, "drivers", "higher")
         # With scan_en free only hold is judged: its setup paths are the
         # functional ones again, at the functional period.
         sides = ("hold",) if mode == "free" else ("setup", "hold")
         for side in sides:
             wns, tns = session[f"{side}_wns"], session[f"{side}_tns"]
             result.check(wns >= 0, f"flat_{side}_{tag}", f"{side}, {label}",
-                         f"WNS {wns:.1f} ps, TNS {tns:.1f} ps")
+                         f"WNS {wns:.1f} ps, TNS {tns:.1f} ps", wns, "ps")
         for side in sides:
             worst = min((figures[f"{side}_{way}"], name, way)
                         for name, figures in session["boundary"].items()
                         for way in ("in", "out"))
             result.check(worst[0] >= 0, f"flat_boundary_{side}_{tag}",
                          f"{side} across the slice boundaries, {label}",
-                         f"{worst[0]:.1f} ps, {worst[2]} of {worst[1]}")
+                         f"{worst[0]:.1f} ps, {worst[2]} of {worst[1]}", worst[0], "ps")
         if mode == "func":
             silent = [name for name, figures in session["boundary"].items()
                       if math.isinf(min(figures.values()))]
             result.check(not silent, f"flat_boundary_paths_{tag}",
                          f"timed paths at every slice boundary, {label}",
-                         ", ".join(silent) or f"{len(SLICES)} slices")
+                         ", ".join(silent) or f"{len(SLICES)} slices",
+                         len(silent), "slices", "higher")
 
 
 def judge_clocks(result, session, sinks):
@@ -177,10 +184,12 @@ def judge_clocks(result, session, sinks):
                  f"{session['memories']} of {SRAMS}")
     count, names = session["unclocked"]
     result.check(count == 0, "flat_clock_unclocked", "every flop and SRAM clocked",
-                 f"{count} without a clock" + (f", such as {names}" if count else ""))
+                 f"{count} without a clock" + (f", such as {names}" if count else ""),
+                 count, "pins", "higher")
     blind = [pin for _, pin, _, arrival in sinks if arrival is None]
     result.check(not blind, "flat_clock_unclocked", "an arrival at every clock pin",
-                 f"{len(blind)} without" + (f", such as {blind[0]}" if blind else ""))
+                 f"{len(blind)} without" + (f", such as {blind[0]}" if blind else ""),
+                 len(blind), "pins", "higher")
     timed = [sink for sink in sinks if sink[3] is not None]
     if not timed:
         raise Unreadable("no clock pin has an arrival")
@@ -188,13 +197,13 @@ def judge_clocks(result, session, sinks):
     latest = max(timed, key=lambda sink: sink[3])
     result.check(latest[3] <= INSERTION_PS, "flat_clock_insertion",
                  f"insertion at most {INSERTION_PS:.0f} ps",
-                 f"{latest[3]:.1f} ps at {latest[1]}")
+                 f"{latest[3]:.1f} ps at {latest[1]}", latest[3], "ps", "higher")
 
     earliest = min(timed, key=lambda sink: sink[3])
     skew = latest[3] - earliest[3]
     result.check(skew <= ENGINE_SKEW_PS, "flat_clock_skew_engine",
                  f"skew across the engine at most {ENGINE_SKEW_PS:.0f} ps",
-                 f"{skew:.1f} ps, {earliest[3]:.1f} to {latest[3]:.1f}")
+                 f"{skew:.1f} ps, {earliest[3]:.1f} to {latest[3]:.1f}", skew, "ps", "higher")
 
     worst = (0.0, "")
     for name in SLICES:
@@ -204,7 +213,7 @@ def judge_clocks(result, session, sinks):
         worst = max(worst, (max(arrivals) - min(arrivals), name))
     result.check(worst[0] <= SLICE_SKEW_PS, "flat_clock_skew_slice",
                  f"skew within a slice at most {SLICE_SKEW_PS:.0f} ps",
-                 f"worst {worst[0]:.1f} ps in {worst[1]}")
+                 f"worst {worst[0]:.1f} ps in {worst[1]}", worst[0], "ps", "higher")
 
     taps = {name: session["tap"][name][1] for name in SLICES}
     if any(math.isinf(tap) for tap in taps.values()):
@@ -212,7 +221,8 @@ def judge_clocks(result, session, sinks):
     spread = max(taps.values()) - min(taps.values())
     result.check(spread <= TAP_SPREAD_PS, "flat_clock_tap_spread",
                  f"spread of the taps at most {TAP_SPREAD_PS:.0f} ps",
-                 f"{spread:.1f} ps, {min(taps.values()):.1f} to {max(taps.values()):.1f}")
+                 f"{spread:.1f} ps, {min(taps.values()):.1f} to {max(taps.values()):.1f}",
+                 spread, "ps", "higher")
 
     top = [sink[3] for sink in timed if sink[0] == "clk" and sink[2] == "top"]
     inside = [sink[3] for sink in timed if sink[0] == "clk" and sink[2] != "top"]
@@ -222,11 +232,13 @@ def judge_clocks(result, session, sinks):
     offset = mean(top) - mean(inside)
     result.check(abs(offset) <= TOP_OFFSET_PS, "flat_clock_top_offset",
                  f"top registers within {TOP_OFFSET_PS:.0f} ps of the slices' mean",
-                 f"{offset:+.1f} ps ({mean(top):.1f} against {mean(inside):.1f})")
+                 f"{offset:+.1f} ps ({mean(top):.1f} against {mean(inside):.1f})",
+                 abs(offset), "ps", "higher")
     offset = mean(axil) - mean(top)
     result.check(abs(offset) <= AXIL_OFFSET_PS, "flat_clock_axil_offset",
                  f"axil_clk registers within {AXIL_OFFSET_PS:.0f} ps of the top's clk registers",
-                 f"{offset:+.1f} ps ({mean(axil):.1f} against {mean(top):.1f})")
+                 f"{offset:+.1f} ps ({mean(axil):.1f} against {mean(top):.1f})",
+                 abs(offset), "ps", "higher")
     print(f"note  {len(timed)} clock pins: {len(top)} clk and {len(axil)} axil_clk in the top, "
           f"{len(inside)} in the slices; mean tap {mean(list(taps.values())):.1f} ps")
 
@@ -278,22 +290,13 @@ def write_rst(path, sessions):
                 row += [ps(figures["hold_in"]), ps(figures["hold_out"])]
             rows.append(row)
         lines += table(["Slice", "In SS", "Out SS", "In FF", "Out FF"], rows)
+
     path.write_text("\n".join(lines) + "\n")
 
 
 # ---------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------
-def read_pending(path):
-    if path is None:
-        return set()
-    try:
-        lines = path.read_text().splitlines()
-    except FileNotFoundError:
-        return set()
-    except OSError as error:
-        raise Unreadable(f"{path}: {error}")
-    return {line.split()[0] for line in lines if line.strip() and not line.startswith("#")}
 
 
 def main():
@@ -305,7 +308,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        pending = read_pending(args.pending)
+        pending_rows = pending.read(args.pending)
         sessions = {}
         for mode in MODES:
             for corner in CORNERS:
@@ -316,11 +319,11 @@ def main():
                 sessions[(mode, corner)] = session
         sinks = read_sinks(args.runs / "func_SS")
 
-        result = Result(pending)
+        result = Result(pending_rows)
         judge_timing(result, sessions)
         judge_clocks(result, sessions[("func", "SS")], sinks)
         write_rst(args.rst, sessions)
-    except Unreadable as error:
+    except (Unreadable, pending.Unreadable) as error:
         print(f"flat_timing.py: cannot judge: {error}", file=sys.stderr)
         return 2
 

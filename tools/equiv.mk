@@ -17,7 +17,6 @@ EQUIV_DROP_CELLS := TAPCELL* FILLER* DECAP*
 EQUIV_WALL_S     ?= 1800
 EQUIV_RSS_GB     ?= 10
 EQUIV_RTL_DIR    ?= rtl
-EQUIV_PENDING    ?= $(CURDIR)/signoff/pending
 
 # $(call equiv_reference,TOP,DIR,PARAMS,BLACKBOXES)
 equiv_reference = TMPDIR=/tmp \
@@ -88,15 +87,13 @@ equiv_pair_job = printf '%s\n' \
 
 # eqcheck refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the resolved folder with the inputs in in/.
-# Exit 1 is a difference and 2 no answer; only 0 passes, unless the
-# miss stands in signoff/pending under LEVEL_equiv with its cause.
+# Exit 1 is a difference and 2 no answer; only 0 passes. A proof has no
+# figure that a row of signoff/pending could bound, so no row waives it.
 # $(call equiv_check,TOP,DIR)
 equiv_check = cd $$(cd $(2) && pwd -P) || exit 1; start=$$(date +%s); \
   $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
   grep -m 1 'Verdict' eqcheck.out | sed 's/.*Verdict: \([^:]*\).*/\1/'; \
   echo "$(1) equivalence: exit $$status after $$(( $$(date +%s) - start )) s, see $(2)/eqcheck.out"; \
-  if [ $$status -ne 0 ] && grep -q "^$(1)_equiv " $(EQUIV_PENDING); then \
-    echo "$(1) equivalence: not proved, listed in signoff/pending as $(1)_equiv"; exit 0; fi; \
   exit $$status
 
 # $(call equiv_run,TOP,DIR,DB,STAGES,PARAMS,BLACKBOXES,CLOCKS,MORE_KEYS)

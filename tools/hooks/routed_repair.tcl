@@ -9,6 +9,6 @@
 # port budgets' reference pin can differ by about 4 ps between the two,
 # so setup aims 8 ps above met. -all_gains lets a narrow miss end in
 # moving a late register's clock.
-repair_routed_timing -setup_margin 5 -hold_margin 2 -all_gains -more_rounds \
+repair_routed_timing -setup_margin 8 -hold_margin 2 -all_gains -more_rounds \
   -hold_args [list -setup_margin 12] \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]

@@ -50,6 +50,23 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} \
   -digits 1 > $out/hold.rpt
 
+# Paths between the two clocks
+file delete $out/crossing.rpt
+foreach {from to} {clk axil_clk axil_clk clk} {
+  set line "crossing $from $to"
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -from [get_clocks $from] -to [get_clocks $to]]
+    if {[llength $paths]} {
+      append line " [get_property [lindex $paths 0] slack]"
+    } else {
+      append line " INF"
+    }
+    report_checks -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] \
+      -fields {slew cap} -digits 1 >> $out/crossing.rpt
+  }
+  puts $figures $line
+}
+
 # =====================================================================
 # Slice boundaries
 # =====================================================================

@@ -13,6 +13,7 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
 import pending
 
 ROOT = Path(__file__).resolve().parents[1]

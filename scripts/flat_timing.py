@@ -13,6 +13,7 @@ import math
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
 import pending
 
 MODES = ("func", "shift", "free")

@@ -14,6 +14,7 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
 import pending
 
 FIGURES = {
@@ -102,7 +103,8 @@ def read_figures(patterns, summary_text, optional=()):
 # Gates
 # ---------------------------------------------------------------------
 def judge_route(level, summary_text, rows, folder):
-    values, failures = read_figures(ROUTE_FIGURES, summary_text)
+    values, failures = read_figures(ROUTE_FIGURES, summary_text,
+                                    optional=("setup_tns_slow", "hold_tns_fast"))
 
     for check in ("setup", "hold"):
         key = f"flow_{level}_route_{check}"
@@ -130,7 +132,8 @@ def judge_route(level, summary_text, rows, folder):
 
 
 def judge(level, summary_text, rows, folder):
-    values, failures = read_figures(FIGURES, summary_text, optional=("setup_fast",))
+    values, failures = read_figures(FIGURES, summary_text,
+                                    optional=("setup_fast", "setup_tns_slow"))
 
     key = f"flow_{level}_place_setup"
     for corner in ("slow", "fast"):

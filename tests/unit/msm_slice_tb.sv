@@ -691,6 +691,9 @@ module msm_slice_tb #(
     run_reset_case();
 
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "msm_slice unit test failed");
+    end
     $finish;
   end
 
@@ -698,7 +701,7 @@ module msm_slice_tb #(
     #(2_000_000);
     $display("ERROR: timeout");
     $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
+    $fatal(1, "msm_slice unit test timed out");
   end
 
 endmodule

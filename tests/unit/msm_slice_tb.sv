@@ -380,16 +380,25 @@ module msm_slice_tb #(
   // Sequencer
   // ---------------------------------------------------------------
 
+  // Stimulus changes half a cycle after the edge. The banks and the
+  // charge word register are clocked through latch-based gates, and a
+  // cycle-based simulator can pass an input driven at the edge itself
+  // to them at that same edge.
+  task automatic next_edge();
+    @(posedge clk);
+    #0.5;
+  endtask
+
   task automatic wait_ready();
     do begin
-      @(posedge clk);
+      next_edge();
     end while (seq_ready != 8'hff);
   endtask
 
   task automatic apply_reset(input int cycles);
-    @(posedge clk);
+    next_edge();
     rst_n <= 1'b0;
-    repeat (cycles) @(posedge clk);
+    repeat (cycles) next_edge();
     rst_n <= 1'b1;
     wait_ready();
   endtask
@@ -398,7 +407,7 @@ module msm_slice_tb #(
     for (int j = 0; j < 3; j++) begin
       for (int y = 0; y < ny; y++) begin
         for (int w = 0; w < (nx + 7) / 8; w++) begin
-          @(posedge clk);
+          next_edge();
           for (int s = 0; s < 8; s++) begin
             logic [191:0] word;
             word = '0;
@@ -414,41 +423,41 @@ module msm_slice_tb #(
         end
       end
     end
-    @(posedge clk);
+    next_edge();
     chg_valid <= '0;
   endtask
 
   task automatic run_term(input int t, output int cycles);
     logic [7:0] seen;
     for (int a = 0; a < 3; a++) begin
-      @(posedge clk);
+      next_edge();
       seq_coef_load <= 3'b001 << a;
       for (int k = 0; k < 6; k++) begin
         seq_coef[12*k +: 12] <= 12'(coef_set[t][a][k]);
       end
       seq_weight <= 16'(weight_of[t]);
     end
-    @(posedge clk);
+    next_edge();
     seq_coef_load <= 3'b000;
     seq_xy_start  <= 1'b1;
-    @(posedge clk);
+    next_edge();
     seq_xy_start <= 1'b0;
     seen = '0;
     while (seen != 8'hff) begin
-      @(posedge clk);
+      next_edge();
       seen = seen | seq_xy_done;
     end
     seq_turn_start <= 1'b1;
     seq_first      <= t == 0;
     turn_checking  <= 1'b1;
-    @(posedge clk);
+    next_edge();
     seq_turn_start <= 1'b0;
     seen = '0;
     while (seen != 8'hff) begin
-      @(posedge clk);
+      next_edge();
       seen = seen | seq_z_done;
     end
-    @(posedge clk);
+    next_edge();
     cycles = term_cycles;
     turn_checking <= 1'b0;
   endtask
@@ -529,7 +538,7 @@ module msm_slice_tb #(
     for (int c = 0; c < 3; c++) begin
       for (int y = 0; y < ny; y++) begin
         for (int wz = 0; wz < (nz + 7) / 8; wz++) begin
-          @(posedge clk);
+          next_edge();
           for (int s = 0; s < 8; s++) begin
             pot_req[s]  <= s + 8 * c < nx;
             pot_addr[s] <= 8'(72 * c + 3 * y + wz);
@@ -546,9 +555,9 @@ module msm_slice_tb #(
         end
       end
     end
-    @(posedge clk);
+    next_edge();
     pot_req <= '0;
-    repeat (8) @(posedge clk);
+    repeat (8) next_edge();
     for (int s = 0; s < 8; s++) begin
       if (got_queue[s].size() != expect_queue[s].size()) begin
         $display("ERROR: %s slice %0d returned %0d values, expected %0d", name, s, got_queue[s].size(), expect_queue[s].size());
@@ -602,7 +611,7 @@ module msm_slice_tb #(
     nz    = size_z;
     terms = term_count;
     make_level(mode);
-    @(posedge clk);
+    next_edge();
     seq_nx <= 5'(nx);
     seq_ny <= 5'(ny);
     seq_nz <= 5'(nz);
@@ -637,21 +646,21 @@ module msm_slice_tb #(
     ny = 6;
     nz = 19;
     make_level(MODE_TYPICAL);
-    @(posedge clk);
+    next_edge();
     seq_nx <= 5'(nx);
     seq_ny <= 5'(ny);
     seq_nz <= 5'(nz);
     load_charge();
     for (int a = 0; a < 3; a++) begin
-      @(posedge clk);
+      next_edge();
       seq_coef_load <= 3'b001 << a;
     end
-    @(posedge clk);
+    next_edge();
     seq_coef_load <= 3'b000;
     seq_xy_start  <= 1'b1;
-    @(posedge clk);
+    next_edge();
     seq_xy_start <= 1'b0;
-    repeat (150) @(posedge clk);
+    repeat (150) next_edge();
     apply_reset(16);
     load_charge();
     for (int t = 0; t < 2; t++) begin
@@ -675,7 +684,7 @@ module msm_slice_tb #(
       seed = 1;
     end
     void'($urandom(seed));
-    repeat (4) @(posedge clk);
+    repeat (4) next_edge();
     rst_n <= 1'b1;
     wait_ready();
 

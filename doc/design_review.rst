@@ -232,13 +232,14 @@ The findings and their fixes are listed in the following table.
      - The flow's extraction read the top's paths 4 to 9 ps better than
        sign-off's, so the routed ECO's aim did not carry over.
      - medium
-     - Extraction rules scaled per layer toward sign-off's; the ECO keeps
-       setup in hand in its hold repair.
+     - Extraction rules scaled per layer toward sign-off's; the ECO aims
+       8 ps above met setup and keeps setup in hand in its hold repair.
      - correlation script on the 20 worst endpoints at SS and FF
        (``make engine-rc-correlation``)
      - open: on run 014's layout SS setup is within 0.3 ps and FF hold
        up to 1.8 ps optimistic; on run 013's layout each session's own
-       reference pin moved port paths by up to 6 ps (run 014)
+       reference pin moved port paths by up to 6 ps (run 014); with the
+       8 ps aim the flow reads +11.8 ps and sign-off +9.4 ps (run 020)
    * - 25
      - Shift mode counts the AXI4-Lite ports' minimum delays from clk,
        whose registers are clocked 20 ps before the register file; the

@@ -15,21 +15,25 @@ specification. This document gives what the chip needs around the
 block: pins, clock insertion, port budgets, resets, scan, power,
 layers and views.
 
-The measured figures come from the layouts of release 1.2, which
-commit 66fa7d0 built in run 015. The flow is deterministic, and the
-release run of commit d1d3940 (run 016) judged the same layouts.
-Commit 0c9893b removes the slice's supply vias beside the WK1 SRAM
-pins before routing (run 017). Its slice keeps the placement and tree
-of commit 66fa7d0, and every figure of the sign-off command, flat
-timing and the own checks read the same on its layouts in its release
-run (run 018), so the figures given for commit 66fa7d0 hold for them.
-They are listed below with the earlier layouts that some figures still
-come from, and the text names the run or commit wherever a figure does
-not come from commit 66fa7d0.
+The measured figures come from the layouts of release 1.3, which
+commit e9c7125 built in its release run (run 020). Its slice is that
+of release 1.2, and its top is release 1.2's top with the routed ECO
+aimed 8 ps above met setup in place of 5 ps. Most figures were first
+read on the layouts of commit 66fa7d0 (run 015), from which release
+1.2 differs only in the slice's supply vias beside the WK1 SRAM pins
+(runs 017 and 018). In run 020 the clock arrivals of section 2 and
+the clock figures of flat timing read the same on the layouts of
+commit e9c7125 to within 0.1 ps, and the slack figures that moved are
+given with that run. The layouts that figures come from are listed
+below, and the text names the run or commit wherever a figure does not
+come from commit 66fa7d0.
 
 =============  ==================================================================
 Layout         Origin
 =============  ==================================================================
+e9c7125        commit e9c7125, run 020's layouts (release 1.3): the slice of
+               release 1.2, the top routed again with the ECO aimed 8 ps above
+               met setup
 0c9893b        commit 0c9893b, run 018's layouts (release 1.2): those of commit
                66fa7d0 with the slice's supply vias beside the WK1 SRAM pins
                removed and the slice routed again
@@ -105,7 +109,7 @@ integrates.
 
 The neighbours balance their stream and register-port flops to the
 clock arrival at the engine's port registers. The arrivals below were
-measured on the top of commit 66fa7d0 (run 015) with sign-off's
+measured on the top of commit e9c7125 (run 020) with sign-off's
 extraction of that layout and the slices timed by their Liberty views.
 They are propagated late arrivals of the rising edge without derates.
 Each corner ran in a separate session of the router's timer, with the
@@ -119,7 +123,7 @@ top.
 Registers                                 Count   SS                     TT                     FF
 ========================================  ======  =====================  =====================  =====================
 u_stream_in.port_*                        195     544.1 / 546.7 / 554.5  410.3 / 413.1 / 420.9  332.8 / 335.9 / 343.3
-u_stream_out.port_*, skid_*, unload_done  389     544.2 / 550.0 / 568.8  409.0 / 414.4 / 428.5  330.5 / 336.0 / 347.6
+u_stream_out.port_*, skid_*, unload_done  389     544.2 / 550.0 / 568.8  409.0 / 414.4 / 428.6  330.5 / 336.0 / 347.6
 stream registers that the ports reach     391     544.1 / 546.7 / 554.5  410.3 / 413.2 / 420.9  332.8 / 336.0 / 343.3
 u_regs.* (all axil_clk registers)         1,029   525.0 / 538.1 / 576.1  381.4 / 391.3 / 420.3  297.0 / 305.3 / 328.3
 u_regs registers that the ports reach     78      569.7 / 571.9 / 576.1  412.9 / 416.3 / 420.3  320.8 / 324.6 / 328.3
@@ -189,8 +193,8 @@ allowed and 11.2 ps on commit a951e79. The worst skew within a slice
 is 24.2 ps (u_slice5), and the top's clk registers are clocked 8.2 ps
 after the mean of the slices' registers (545.0 against 536.8 ps).
 
-The sign-off command's clocks check of the top of commit 66fa7d0
-counts a clock latency of 535.0 ps, which is the mean arrival of the
+The sign-off command's clocks check of the top of commit e9c7125
+(run 020) counts a clock latency of 535.0 ps, the mean arrival of the
 clk registers at SS, and a clock skew of 52.4 ps. Its mean arrival of
 the axil_clk registers at SS is 525.9 ps. In the func mode all 398 clk
 port registers lie within 8.7 ps of their clock's mean
@@ -237,6 +241,30 @@ reference pin of every budget (section 8). A neighbour whose stream
 flops are clocked at the arrivals of section 2 has the full 250 ps or
 300 ps for its clock-to-output and the route up to the pin. Any offset
 between its clock and that mean comes out of the budget.
+
+The register paths between clk and axil_clk inside the engine are
+timed with the edges of the two pins aligned. Timed flat on sign-off's
+extraction of the release layouts, with the uncertainty and derates
+above, they leave the window below for the arrival of the axil_clk pin
+against the clk pin (run 020, func mode). An early axil_clk pin takes
+from the hold slack of the paths from axil_clk into clk and from the
+setup slack of those into axil_clk, and a late one from the other two.
+
+=======  ==============  =============
+Corner   Early (ps)      Late (ps)
+=======  ==============  =============
+SS       102.2           9.0
+FF       9.7             19.4
+=======  ==============  =============
+
+The chip must hold the axil_clk pin within this window of the clk pin
+at each corner, or time the engine flat from the hand-off netlists and
+parasitics. A chip that derives axil_clk with a divide-by-two flop on
+clk and balances the two pins to an ordinary skew target can miss it
+at FF. Outside the window a register write can reach the clk domain
+one edge early, so that a load runs with sizes that are neither the
+old nor the new ones, or an event pulse or a live STATUS bit can miss
+the register file. The shift mode leaves the same window.
 
 4 Resets
 ========
@@ -459,6 +487,9 @@ set to hierarchical they come from the routed top with the slices as
 macros. On run 011 that view put the top's clock 2.1 ps later at SS
 and its stream port arcs up to 3.6 ps off flat timing. The timing views
 are written from the constraints without their set_driving_cell lines.
+They are timing models with port arcs only and do not hold the
+register paths between clk and axil_clk inside the engine, so chip
+timing with them does not check the window of section 3.
 
 The mode SDCs stand alone. One is written for each mode at each of
 sign-off's corners, SS, TT and FF, by the timer, after it has read the
@@ -484,8 +515,9 @@ that read the mode file. The two check tables list both sets of
 slacks and the reference pin of each clock, mode and corner.
 
 ``make views`` ran on the sign-off databases and extraction of the
-release runs of commit d1d3940 (run 016) and of commit 0c9893b
-(run 018) and wrote 35 files each time. In each run, each of
+release runs of commit d1d3940 (run 016), of commit 0c9893b (run 018)
+and of commit e9c7125 (run 020) and wrote 35 files each time. In each
+run, each of
 the twelve mode SDCs passed the check above at its own corner, with no
 port's setup or hold slack differing from the mode file, and the
 engine's Liberty passed its check against flat timing. The last column
@@ -545,21 +577,20 @@ The items below bound the figures of this document.
   clocks the top's clk registers 3.5 ps earlier on average at SS
   (545.0 against 548.5 ps) and the axil_clk registers at the same mean
   (538.1 ps).
-- The sign-off command's slack and electrical checks on commit 66fa7d0
-  read a worst setup slack of +7.1 ps at SS and a worst hold slack of
-  +2.6 ps at FF over both modes on the top, and +14.2 ps and +3.3 ps
-  (both at SS) on the slice. All 13 electrical items passed at each
-  level.
-- Flat timing of commit 66fa7d0 meets setup by 1.2 ps at SS, from
-  u_stream_out.port_data[179] to m_axis_tdata[179], and hold by 9.0 ps
-  at SS and 5.8 ps at FF in the func mode, in the shift mode and with
-  scan_en free. It counts the port budgets from a register near the
-  mean clk arrival of all registers (u_slice6/u_stage_ring.ring[30] on
-  that path), which the slices' registers dominate and which lies
+- The sign-off command's slack and electrical checks on commit e9c7125
+  (run 020) read a worst setup slack of +9.4 ps at SS and a worst hold
+  slack of +1.9 ps at FF over both modes on the top, and +14.2 ps and
+  +3.3 ps (both at SS) on the slice. All 13 electrical items passed at
+  each level.
+- Flat timing of commit e9c7125 (run 020) meets setup by 1.1 ps at SS,
+  from u_stream_out.port_data[179] to m_axis_tdata[179], and hold by
+  9.0 ps at SS and 6.0 ps at FF in the func mode, in the shift mode and
+  with scan_en free. It counts the port budgets from a register near
+  the mean clk arrival of all registers (u_slice6/u_stage_ring.ring[30]
+  on that path), which the slices' registers dominate and which lies
   earlier than the top's own. The top's sign-off run counts the same
-  budget from a register of the top
-  (u_stream_out.u_fifo.g_entry[12].value[54]) and reads +86.8 ps on the
-  same path.
+  budget from a register of the top and reads +85.5 ps on the same
+  path.
 - The DRC deck of the top's release run covered 497 of the die's
   2,484 windows, and the markers of 14 rules that stock blocks also
   break were not judged. In run 016 it found 32 markers of M4.S.2
@@ -579,4 +610,4 @@ The items below bound the figures of this document.
   capture is timed only as the func mode.
 - The hand-off views are not kept in the repository. ``make views``
   writes them again from the sign-off run of the same checkout, as it
-  did in runs 016 and 018.
+  did in runs 016, 018 and 020.

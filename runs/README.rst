@@ -219,3 +219,15 @@ of each run is the file of the same number in this folder.
      - 4 at global route, 0 after detailed route
      - 0 router; sign-off drc 0 judged markers at both levels
      - slice 6,391 um2, top 7,826 um2 of cells; 54.975 and 454.2 mW
+   * - 020
+     - e9c7125
+     - both, flat
+     - own rows of signoff/pending held to their figures; the top's
+       routed ECO aimed 8 ps above met setup and the top routed again;
+       release run of the new commit, SIGNOFF PASS at both levels
+     - slice +14.2, top +9.4 (flat +1.1)
+     - 0.0
+     - slice +3.3, top +1.9 (flat +6.0)
+     - 4 at global route, 0 after detailed route
+     - 0 router; sign-off drc 0 judged markers at both levels
+     - slice 6,391 um2, top 7,826 um2 of cells; 54.975 and 454.2 mW

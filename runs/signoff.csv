@@ -7,13 +7,13 @@ msm_engine,core_area_um2,239315
 msm_engine,die_area_um2,243016
 msm_engine,excepted_endpoints,0
 msm_engine,exceptions,2
-msm_engine,hold_slack_ns,0.002572
+msm_engine,hold_slack_ns,0.001922
 msm_engine,period_ns,0.6667
 msm_engine,power_mw,454.231
-msm_engine,setup_slack_ns,0.007111
+msm_engine,setup_slack_ns,0.009357
 msm_engine,synth_cells,27440
 msm_engine,timed_endpoints,59240
-msm_engine,wire_length_um,881293
+msm_engine,wire_length_um,881283
 msm_slice,bench_latency_cycles,12097
 msm_slice,bench_term_cycles,3024
 msm_slice,bench_unload_cycles,1728

@@ -166,6 +166,14 @@ stimulus changes half a cycle after each edge. All 11 cases pass, with
 3,002 cycles a term at 24 x 24 x 24 as before. The design review's
 rows that cite the unit test held again only from this change.
 
+The event-driven run also showed the slice's turn-latency assertion
+(a_turn_read_to_write) failing at times 9, 11 and 13 in every slice,
+the first edges after the test's four-cycle first reset, where its
+five-cycle history still holds unknown values from before the reset
+took effect. It was not changed. The unit test runs in two states,
+and the engine's four-state run in CI, with a longer reset, does not
+show it.
+
 6 Views and CI
 ==============
 
@@ -180,5 +188,6 @@ CI (``.ci/run`` in a clean clone with an empty HOME) passed on commit
 unit test 11 passed and 0 failed, the four gates passed, and the three
 equivalence proofs ended EQUIVALENT.
 
-The routed picture of the README is of run 015's top and was not
-drawn again.
+CI on commit 8fad30c, which records this run, passed in 18 minutes
+3 seconds on the idle machine. The README's picture was drawn again
+from the routed top of the release run (``make readme-picture``).

@@ -240,8 +240,8 @@ therefore overlap the unload of the previous level's potential.
 Every port of the stream meets a register at the pins. s_axis_tready is
 driven from a register, and s_axis_tdata, s_axis_tvalid and
 s_axis_tlast are registered before any logic, so a beat transferred at
-an edge reaches the load one clk cycle later. LOADING, CHARGE_VALID and
-TLAST_ERR follow the beat by that cycle.
+an edge reaches the load one clk cycle later. LOADING and CHARGE_VALID
+follow the beat by that cycle, and TLAST_ERR is set as section 3 gives.
 
 4.2 Potential out
 -----------------
